@@ -1,0 +1,591 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Thebe-IRD lane specification
+.. ----------------------------------------------------------------------------
+
+=============================
+Thebe-IRD lane specification
+=============================
+
+1 Design
+========
+
+Thebe-IRD is one filter-intra and chroma-from-luma (CfL) rate-distortion lane
+of an 8K AV1 encoder. Three lanes serve one encoder pipe, and each lane owns one
+tile column of 2,560 luma pixels. The lane is hardened as one flat block,
+``thebe_ird``, in the ASAP7 kit, with a core clock ``clk`` of 909 ps
+(1.10 GHz) and an APB clock ``pclk`` of 5 ns.
+
+A job is one 8x8 luma block with its 4x4 Cb and Cr blocks (4:2:0, 10-bit).
+For each job the lane
+
+* predicts the luma block in all five filter-intra modes and forms the five
+  residual blocks,
+* transforms, quantizes and dequantizes each residual, and measures its
+  transform-domain distortion, its table-based rate and its cost D + λR,
+* picks the luma mode of least cost and reconstructs it,
+* predicts each chroma block by CfL for K alpha candidates and keeps the
+  candidate of least SSE for each plane (the survivor),
+* costs and reconstructs the two chroma survivors, and
+* returns a result with the decision record, the quantized levels of the
+  winners and the reconstructed pixels.
+
+The lane accepts one job every 96 core cycles, so a tile column of 8Kp60 video
+needs 0.996 GHz. K is a parameter of the RTL (``ALPHAS`` in ``thebe_pkg``);
+this document and the reference model use K = 8 unless stated.
+
+The ports, stream formats and register map are given in the interface
+specification (Thebe-IRD interface specification). This document gives the
+function, the job pipeline and its schedule, the unit interfaces, and the
+physical plan.
+
+2 Job pipeline
+==============
+
+2.1 Windows
+-----------
+
+Work runs in windows of exactly 96 core cycles. The window counter (0 to 95)
+advances on every unstalled cycle. At the end of each window every job moves
+one stage down the five-stage pipeline below, and a new job may enter stage P.
+A stage without a job carries a bubble, and a unit that works on a bubble
+writes no memory, no neighbour store and no result beat.
+
+The stages are listed in the following table.
+
+===== ============= ===================================================
+Stage Window of job Work
+===== ============= ===================================================
+P     n             Neighbour fetch, filter-intra prediction of all five
+                    modes, 320 luma residuals written to the residual
+                    buffers
+T     n+1           Forward path on the five luma residual blocks, then on
+                    the two chroma survivors of the job in stage C
+R     n+2           Luma decision, winner residual read back, AV1 inverse
+                    DCT 8x8, luma reconstruction, luma edge writes
+C     n+3           CfL luma AC and chroma DC, CfL array, chroma survivors
+O     n+4           Chroma decision, AV1 inverse DCT 4x4, chroma
+                    reconstruction, chroma edge writes, 26 result beats
+===== ============= ===================================================
+
+A stall (section 7.3) freezes the window counter together with every pipeline
+register, so the schedule below never changes with data or with stalls.
+
+2.2 Window schedule
+-------------------
+
+Every cycle below is a value of the window counter in the window of the
+stage named. An event "at cycle c" takes effect on the clock edge that ends
+cycle c. The schedule is listed in the following table.
+
+===== ============ ==========================================================
+Stage Cycles       Event
+===== ============ ==========================================================
+P     0, 1         Luma line-buffer reads (section 4.1)
+P     2            Left-column store luma read, luma corner written
+                   (section 4.2)
+P     8            Luma neighbours valid at the predictor
+P     24 + 5p + m  Predictor issues patch p (0 to 7) of mode m (0 to 4)
+P     27 + 5p + m  Residual words of that patch written
+T     0 to 79      Residual reads, one word a cycle (section 4.3)
+T     80 to 83     Cb survivor residual rows 0 to 3 into the forward path
+T     84 to 87     Cr survivor residual rows 0 to 3 into the forward path
+R     20           Luma decision valid
+R     21 to 36     Winner residual reads, patch p at 21 + 2p (macro A) and
+                   22 + 2p (macro B)
+R     56           Luma edge data valid at the edge unit
+R     60, 61       Luma line-buffer read of the words to be merged
+R     64, 65       Luma line-buffer writes
+R     66           Subsampled-luma write, left-column store luma write
+C     0            Subsampled-luma read, chroma line-buffer read of the
+                   first word
+C     1            Chroma line-buffer read of the second word
+C     4            Left-column store chroma read, chroma corners written
+C     12           CfL AC and chroma DC valid at the CfL array
+C     78           Survivors valid (alpha, prediction, residual)
+O     28           Chroma decision valid
+O     40           Chroma edge data valid at the edge unit
+O     44, 45       Chroma line-buffer reads of the words to be merged
+O     48, 49       Chroma line-buffer writes
+O     50           Left-column store chroma write
+O     48 to 73     Result beats 0 to 25 offered to the output register
+===== ============ ==========================================================
+
+The forward path is busy in T cycles 0 to 87. Every other stage leaves at
+least 15 cycles of its window unused.
+
+2.3 Memory port schedule
+------------------------
+
+Every macro port cycle is assigned below, so no port serves two requests in
+one cycle. The assignment is listed in the following table.
+
+=============== ====== ===================================================
+Macro           Port   Cycles and user
+=============== ====== ===================================================
+Y0, Y1          RW     P 0, 1 read (edge unit); R 60, 61 read and R 64, 65
+                       write (edge unit for reconstruction)
+Cb, Cr          RW     C 0, 1 read; O 44, 45 read and O 48, 49 write
+Subsampled luma RW     C 0 read; R 66 write
+Residual A      write  P 27 + 5p + m (predictor)
+Residual A      read   T even cycles 0 to 78 (forward path); R odd cycles 21
+                       to 35 (reconstruction)
+Residual B      write  P 27 + 5p + m (predictor)
+Residual B      read   T odd cycles 1 to 79 (forward path); R even cycles 22
+                       to 36 (reconstruction)
+=============== ====== ===================================================
+
+Stages P and R of one window use the same residual slot. Patch p of the
+winner is read at R 21 + 2p and 22 + 2p, and the predictor first writes patch p
+of that slot at P 27 + 5p, so every read comes at least five cycles before the
+write that replaces the word. In stage C the subsampled-luma word is read at
+cycle 0, before the job in stage R writes its own word at cycle 66.
+
+3 Job order and scoreboard
+==========================
+
+3.1 Conforming order
+--------------------
+
+The controller sends the blocks of each superblock (8x8 blocks) in
+anti-diagonal order: diagonal d = r + c from 0 to 14, and inside a diagonal
+row r ascending, where (r, c) is the block's place in its superblock.
+Superblocks follow in raster order over the tile column. Let A0 to A63 be the
+blocks of one superblock in that order and B0 to B63 those of the next. The
+last six blocks of A are interleaved with the first three of B as follows.
+
+    A57  A58  A59  A60  B0  A61  A62  B1  B2  A63  B3  B4 ...
+
+With this order every left, above and above-left neighbour is at least three
+jobs earlier. A tile column costs three bubble windows at its start and three
+at its end, and none between.
+
+The positions of A0 to A63 inside the superblock are listed in the following
+table, as (r, c).
+
+======== ==========================================================
+Index    Blocks
+======== ==========================================================
+0 to 9   (0,0) (0,1) (1,0) (0,2) (1,1) (2,0) (0,3) (1,2) (2,1) (3,0)
+10 to 19 (0,4) (1,3) (2,2) (3,1) (4,0) (0,5) (1,4) (2,3) (3,2) (4,1)
+20 to 29 (5,0) (0,6) (1,5) (2,4) (3,3) (4,2) (5,1) (6,0) (0,7) (1,6)
+30 to 39 (2,5) (3,4) (4,3) (5,2) (6,1) (7,0) (1,7) (2,6) (3,5) (4,4)
+40 to 49 (5,3) (6,2) (7,1) (2,7) (3,6) (4,5) (5,4) (6,3) (7,2) (3,7)
+50 to 59 (4,6) (5,5) (6,4) (7,3) (4,7) (5,6) (6,5) (7,4) (5,7) (6,6)
+60 to 63 (7,5) (6,7) (7,6) (7,7)
+======== ==========================================================
+
+3.2 Other orders
+----------------
+
+The lane accepts any order in which every block follows its left, above and
+above-left neighbours, and each block row of the tile column is visited left
+to right. The results are bit-exact in every such order, and only the
+throughput falls. Other orders are outside this specification, and their
+results are undefined.
+
+3.3 Scoreboard
+--------------
+
+The edge unit holds the position of the job in each stage. At cycle 95 of
+every window it admits the job waiting in the input buffer into stage P,
+unless one of the following holds, in which case stage P runs a bubble.
+
+* A left, above or above-left neighbour of the waiting job is in stage P or T
+  (it would be in T or R during the new job's window P).
+* A job in stage P, T, R or C has the same block row modulo 8 as the waiting
+  job and a different superblock row (the left-column store entry, section
+  4.2, is still in use).
+
+Positions are compared as block coordinates (x, y) in the tile column, with
+x from 0 to 319 and y from 0 to 539. A job waiting while the input buffer is
+not complete is not admitted.
+
+4 Neighbour storage
+===================
+
+4.1 Line buffers
+----------------
+
+The line buffers hold, for every x of the tile column, the bottom row of the
+last block written at that x. Luma has 2,560 pixels and each chroma plane
+1,280. Five pixels share a 64-bit word: pixel x is in word w = x div 5, lane
+x mod 5, at bits [10 lane + 9 : 10 lane]; bits 63 to 50 are written as zero.
+Luma word w is in macro Y0 at address w div 2 when w is even and in Y1 when it
+is odd. Chroma word w is at address w of the Cb or Cr macro.
+
+A luma block at block column x0 covers pixels 8 x0 to 8 x0 + 7, which lie in
+two or three words starting with w0 = (8 x0) div 5. Stage P reads words w0 and
+w0 + 1 at cycle 0 (one in each macro) and w0 + 2 at cycle 1 when the block
+reaches it. Stage R reads the same words at cycles 60 and 61, replaces the
+block's lanes by its bottom row, and writes them back at cycles 64 and 65.
+A chroma block covers 4 x0 to 4 x0 + 3, in one or two words starting with
+(4 x0) div 5, read at cycles C 0 and C 1 and merged and written at O 44, 45,
+48 and 49 in the same way. A lane outside the block keeps its value.
+
+4.2 Left-column store
+---------------------
+
+The left-column store has one entry for each block row of a superblock,
+indexed by y mod 8. An entry holds eight luma pixels, four Cb and four Cr
+pixels (the right column of the last block reconstructed in that row), and a
+corner pixel for each plane.
+
+The corner of block (x, y) is the last above pixel that block (x - 1, y) read
+from the line buffer, at position 8 x - 1 for luma and 4 x - 1 for chroma.
+That block's own bottom row overwrites the line buffer there before block
+(x, y) reads it, so the corner must be kept. The edge unit writes the corner
+when it reads the line buffer (P 2 for luma, C 4 for chroma), after reading
+the corner that the job itself needs. The value written is the raw line-buffer
+pixel, before any availability rule.
+
+The right column is written at R 66 (luma) and O 50 (chroma).
+
+4.3 Residual buffers
+--------------------
+
+Two 128x64 macros (A and B) hold the luma residuals. A word holds four 11-bit
+signed residuals, sign-extended to 16 bits, of one half row: column k of the
+half row at bits [16 k + 15 : 16 k]. Even rows go to macro A and odd rows to
+macro B. Patch p (section 5.2) of mode m is at address 64 s + 8 m + p, where s
+is the slot: the parity of the window count, which toggles at every window
+end. Stage P writes slot s, stage T reads slot 1 - s, and stage R reads slot
+s.
+
+In stage T at cycle c from 0 to 79 the forward path reads mode m = c div 16,
+patch p = (c mod 16) div 2, from macro A when c is even and from macro B when
+c is odd.
+
+4.4 Subsampled luma
+-------------------
+
+The 64x256 macro holds one word for each block of a superblock at address
+8 (y mod 8) + (x mod 8). The word holds the 16 sums S(u, v) of 2x2
+reconstructed luma pixels (section 5.9), S(u, v) at bits
+[16 (4u + v) + 15 : 16 (4u + v)], zero-extended from 12 bits. Stage R writes it
+and stage C reads it back one window later.
+
+5 Function
+==========
+
+5.1 Notation
+------------
+
+All arithmetic is on integers of unlimited width unless a width is given.
+
+* Round2(x, n) = (x + 2^(n-1)) >> n for n > 0, with >> an arithmetic shift,
+  and Round2(x, 0) = x.
+* Round2Signed(x, n) = Round2(x, n) for x >= 0, and -Round2(-x, n) otherwise.
+* Clip1(x) clips x to 0 to 1023. Clip3(lo, hi, x) clips x to lo to hi.
+* Pixels are 10-bit, src is the source and rec the reconstruction. Pixel (i, j)
+  is row i, column j.
+
+5.2 Luma neighbours and filter-intra prediction
+-----------------------------------------------
+
+The neighbours of a luma block at pixel position (X, Y) = (8x, 8y) are formed
+as in the AV1 specification (section 7.11.2, intra prediction process), with
+haveAbove and haveLeft taken from the header's above-available and
+left-available bits:
+
+* AboveRow[i], i from 0 to 7: the line-buffer pixel at X + i when haveAbove;
+  else the left-column store pixel 0 when haveLeft; else 511.
+* LeftCol[i], i from 0 to 7: the left-column store pixel i when haveLeft; else
+  the raw line-buffer pixel at X when haveAbove; else 513.
+* AboveRow[-1]: the corner when both are set; the line-buffer pixel at X when
+  only haveAbove; the left-column pixel 0 when only haveLeft; else 512.
+
+The block is predicted in eight 4x2 patches, patch p = 2i + j covering rows
+2i and 2i + 1 and columns 4j to 4j + 3, for i from 0 to 3 and j from 0 to 1.
+The seven neighbours of a patch are
+
+* P0 = pixel (2i - 1, 4j - 1),
+* P1 to P4 = pixels (2i - 1, 4j) to (2i - 1, 4j + 3),
+* P5 = pixel (2i, 4j - 1), and P6 = pixel (2i + 1, 4j - 1),
+
+where row -1 is AboveRow, column -1 is LeftCol, and every other pixel is the
+prediction already made for the same mode. Output k of the patch (k from 0 to
+7, row 2i + k div 4, column 4j + k mod 4) is
+
+    pred = Clip1(Round2Signed(sum over t of Taps[m][k][t] * Pt, 4))
+
+with the filter-intra taps of the AV1 specification (section 7.11.2.3,
+recursive intra prediction process), typed in below for mode m from 0
+(FILTER_DC) to 4 (FILTER_PAETH). Each row gives Taps[m][k][0] to
+Taps[m][k][6].
+
+==== ==================================================================
+Mode Taps for k = 0 to 7
+==== ==================================================================
+0    (-6 10 0 0 0 12 0) (-5 2 10 0 0 9 0) (-3 1 1 10 0 7 0)
+     (-3 1 1 2 10 5 0) (-4 6 0 0 0 2 12) (-3 2 6 0 0 2 9)
+     (-3 2 2 6 0 2 7) (-3 1 2 2 6 3 5)
+1    (-10 16 0 0 0 10 0) (-6 0 16 0 0 6 0) (-4 0 0 16 0 4 0)
+     (-2 0 0 0 16 2 0) (-10 16 0 0 0 0 10) (-6 0 16 0 0 0 6)
+     (-4 0 0 16 0 0 4) (-2 0 0 0 16 0 2)
+2    (-8 8 0 0 0 16 0) (-8 0 8 0 0 16 0) (-8 0 0 8 0 16 0)
+     (-8 0 0 0 8 16 0) (-4 4 0 0 0 0 16) (-4 0 4 0 0 0 16)
+     (-4 0 0 4 0 0 16) (-4 0 0 0 4 0 16)
+3    (-2 8 0 0 0 10 0) (-1 3 8 0 0 6 0) (-1 2 3 8 0 4 0)
+     (0 1 2 3 8 2 0) (-1 4 0 0 0 3 10) (-1 3 4 0 0 4 6)
+     (-1 2 3 4 0 4 4) (-1 2 2 3 4 3 3)
+4    (-12 14 0 0 0 14 0) (-10 0 14 0 0 12 0) (-9 0 0 14 0 11 0)
+     (-8 0 0 0 14 10 0) (-10 12 0 0 0 0 14) (-9 1 12 0 0 0 12)
+     (-8 0 0 12 0 1 11) (-7 0 0 1 12 1 9)
+==== ==================================================================
+
+The predictor issues one patch a cycle, round-robin by mode, in the order
+p = 0 to 7 and, for each p, m = 0 to 4 (section 2.2). A patch's outputs are
+back at the neighbour registers before the next patch of its mode issues, five
+cycles later.
+
+The luma residual is res = src - pred, an 11-bit signed value.
+
+5.3 Forward transforms
+----------------------
+
+The forward transforms are separable and written as matrix products, rows
+first. The coefficient matrices are
+
+* C8[k][n] = round(4096 cos((2n + 1) k pi / 16)) for k from 1 to 7, and
+  C8[0][n] = 2896, and
+* C4[k][n] = round(4096 cos((2n + 1) k pi / 8)) for k from 1 to 3, and
+  C4[0][n] = 2896,
+
+whose entries are all values of the AV1 specification's cos128 table (section
+7.13.2.1). For an 8x8 residual r the row pass gives
+b[i][l] = Round2(sum over j of C8[l][j] r[i][j], 11), and the column pass gives
+the coefficients X[k][l] = Round2(sum over i of C8[k][i] b[i][l], 12). For a
+4x4 residual the shifts are 10 and 12 with C4. Coefficients are eight times
+the orthonormal transform, the scale at which the AV1 inverse transform
+expects them, and fit 18 bits signed (8x8) and 16 bits signed (4x4). An
+implementation may factor the products in any way that gives the same
+integers.
+
+5.4 Quantization and dequantization
+-----------------------------------
+
+Each job carries four quantizer steps q with reciprocals v (16-bit unsigned
+each): luma DC, luma AC, chroma DC and chroma AC. Position (0, 0) of a block
+uses the DC pair and every other position the AC pair. The level is
+
+    level = sign(X) min((|X| v + 2^15) >> 16, 32767)
+
+and the dequantized coefficient, as in the AV1 specification (section 7.12.3,
+dequantization functions), is
+
+    dq = sign(level) Clip3(0, 131071 + (level < 0), (|level| q) mod 2^24)
+
+that is, the magnitude is reduced modulo 2^24 and the result clipped to
+-131072 to 131071. The reciprocal is the controller's choice, and v = 0
+quantizes every coefficient to 0.
+
+5.5 Distortion, rate and cost
+-----------------------------
+
+The distortion of a block is measured in the transform domain:
+
+    e = Clip3(-65535, 65535, X - dq)
+    D = (sum over the block of e^2) >> 6
+
+The rate table has 128 entries of 8 bits, entry 4w + b in bits [8b + 7 : 8b]
+of table word w (section 6 of the interface specification). The entry for a
+coefficient is 16 ctx + min(|level|, 15), where ctx comes from the position
+(u, v) in the block as listed in the following table.
+
+==== ======================= ========================
+ctx  Luma 8x8                Chroma 4x4
+==== ======================= ========================
+0/4  u = v = 0               u = v = 0
+1/5  u + v from 1 to 2       u + v = 1
+2/6  u + v from 3 to 5       u + v from 2 to 3
+3/7  u + v of 6 or more      u + v of 4 or more
+==== ======================= ========================
+
+Luma uses ctx 0 to 3 and chroma ctx 4 to 7. Rates are in eighths of a bit.
+A level of magnitude 15 or more adds an escape of
+8 (2 floor(log2(|level| - 14)) + 1). The block's rate R is the sum over its
+coefficients, at most 31,168, held in 16 bits.
+
+The cost, with λ from the header, is
+
+    J = min(D + ((λ R) >> 3), 2^32 - 1).
+
+5.6 Luma decision
+-----------------
+
+The luma winner is the mode of least J, the lower mode on a tie. Its levels,
+dequantized coefficients, D, R and J are kept for reconstruction and for the
+result.
+
+5.7 CfL and chroma
+------------------
+
+The subsampled luma of a block is S(u, v) = sum of rec(2u + a, 2v + b) over a
+and b in 0 and 1, for u and v from 0 to 3, written in stage R. In stage C the
+edge unit forms the AC as in the AV1 specification (section 7.11.5, predict
+chroma from luma process): L(u, v) = 2 S(u, v), avg = Round2(sum of L, 4),
+AC(u, v) = L(u, v) - avg, a 15-bit signed value.
+
+The chroma DC of each plane follows the AV1 DC_PRED rules on the raw
+neighbours (four above from the line buffer, four left from the left-column
+store): both available gives (sum of eight + 4) >> 3, one available gives
+(sum of its four + 2) >> 2, and none gives 512.
+
+Each plane has an alpha window start s (signed 8-bit, in eighths) and the
+candidates a_i = s + i for i from 0 to K - 1. A candidate outside -16 to 16 is
+not scored. For a scored candidate
+
+    pred_i(u, v) = Clip1(dc + Round2Signed(a_i AC(u, v), 6))
+    SSE_i = sum of (src(u, v) - pred_i(u, v))^2
+
+The survivor of the plane is the scored candidate of least SSE, the lower i on
+a tie. When no candidate is scored, the survivor is alpha 0, whose prediction
+is dc. The survivor's residual src - pred is transformed, quantized, costed
+(section 5.5, with the chroma steps) and reconstructed like luma.
+
+When both survivors have alpha 0, which AV1 cannot code as CfL, the record
+gives chroma mode DC_PRED, whose prediction is the same.
+
+5.8 Inverse transforms and reconstruction
+-----------------------------------------
+
+The reconstruction applies the AV1 inverse DCT (AV1 specification, section
+7.13.3, 2D inverse transform process, with the inverse DCT array process of
+section 7.13.2.3) to the dequantized coefficients of each winner, with
+BitDepth 10:
+
+* Row transforms: each input is first clipped to 18 bits signed, then the
+  1-D inverse DCT is applied, and the results are Round2 by 1 (8x8) or 0
+  (4x4).
+* The row results are clipped to 16 bits signed, the column transforms are
+  applied, and the results are Round2 by 4.
+* Inside each 1-D transform every sum and difference (the Hadamard rotations)
+  is clipped to the pass's range, 18 bits signed in the row pass and 16 bits
+  in the column pass. Every rotation output is Round2 by 12.
+
+The reconstruction is rec = Clip1(pred + residual), where pred is the
+prediction of the winner (src - res for luma) and residual the inverse
+transform output.
+
+5.9 Edges
+---------
+
+After reconstruction the bottom row of each block goes to the line buffer,
+its right column to the left-column store entry of its row, and, for luma,
+the 16 sums S(u, v) to the subsampled-luma macro.
+
+6 Unit interfaces
+=================
+
+6.1 Common signals
+------------------
+
+The units are instances of the top module and share the signals listed in the
+following table. Every pipeline unit is clocked by its own gated clock, which
+stops under a stall, so a unit's logic is written as if no stall existed. Only
+SRAM enables see the stall directly.
+
+=============== ===== =====================================================
+Signal          Bits  Meaning
+=============== ===== =====================================================
+cycle           7     Window counter, 0 to 95, registered in u_ctrl
+rst             1     Synchronous core reset, active high
+p_valid..o_valid 1    A job is in stage P, T, R, C or O
+slot            1     Residual slot s of stage P (section 4.3)
+stall           1     Stall copy of the unit's region, for SRAM enables
+=============== ===== =====================================================
+
+6.2 Unit outputs
+----------------
+
+Every bus below is registered at its source and stays stable from the cycle
+given until the same cycle of the next window, or longer where stated. The
+outputs are listed in the following table.
+
+=========== ============================ ============ =========================
+Source      Bus                          From         Content
+=========== ============================ ============ =========================
+u_in        header of stage P, T, R, C   whole window job_header_t of each stage
+u_in        header of stage O            whole window carried from C
+u_in        luma source of P and R       whole window 64 pixels
+u_in        chroma source of C           whole window 16 Cb and 16 Cr pixels
+u_edge      luma neighbours              P 8          AboveRow[-1..7], LeftCol
+u_edge      CfL AC, DC of Cb and Cr      C 12         16 AC, 2 DC
+u_edge      admit                        cycle 95     the waiting job enters P
+u_pred      residual words               P 27..66     to macros A and B
+u_fwd       luma decision                R 20         mode, 64 levels, 64 dq,
+                                                      D, R, J
+u_fwd       chroma decision              O 28         per plane 16 levels, 16
+                                                      dq, D, R, J
+u_cfl       survivors                    C 78         per plane alpha, 16 pred,
+                                                      16 residuals; held to
+                                                      O 77
+u_rec       luma edge data               R 56         bottom row, right column,
+                                                      16 sums
+u_rec       chroma edge data             O 40         bottom rows, right columns
+u_rec       luma result data             O 0          winner's mode, D, R, J,
+                                                      levels and rec, held to O
+                                                      95
+u_rec       chroma reconstruction        O 40         32 pixels, held to O 95
+u_dec       result beat                  O 48..73     one beat a cycle
+=========== ============================ ============ =========================
+
+The forward path reads the rate table through four combinational read ports
+of u_rate, each an entry index of 7 bits and an entry of 8 bits, and
+registers the entries.
+
+7 Clocks, resets, stall and test
+================================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+====== ======= ========================================================
+Clock  Period  Use
+====== ======= ========================================================
+clk    909 ps  Core: pipeline, macros, rate table, output register
+pclk   5 ns    APB slave, asynchronous to clk
+====== ======= ========================================================
+
+Every pipeline unit is clocked through its own clock gate, enabled while the
+stall is low or the core reset is applied. The gates are ICG cells of the kit
+behind the wrapper ``thebe_clock_gate``, with their test enable on
+``test_mode``. The macros, the rate table, the stall registers, the output
+register and skid buffer, and the input handshake are on the free-running
+clock.
+
+7.2 Resets
+----------
+
+Each domain has its own reset, asynchronous in assertion and released
+synchronously by a two-flop synchronizer. All other registers reset
+synchronously, and datapath registers without a functional need have no
+reset. The core reset is also synchronized into the pclk domain. The effects
+of each reset alone are specified in the interface specification (section 5).
+
+7.3 Stall
+---------
+
+Output ready and hold merge into one registered stall. The stall register is
+set on the edge after hold is high or a result beat is offered and not taken:
+
+    stall <= hold | (res_valid & ~res_ready)
+
+From the next edge every pipeline register, the window counter, every SRAM
+enable and every clock gate of the pipeline holds. The stall register has one
+logical value and one physical copy for each region (u_in, u_edge, u_pred,
+u_cfl, u_fwd, u_rec, u_dec and u_ctrl), with equal inputs, kept through
+synthesis. Reset overrides the stall. The rate table, its write path and the
+status synchronizers are outside the stall.
+
+7.4 Design for test
+-------------------
+
+Full scan uses eight chains balanced by flop count. Flops are replaced by the
+kit's SDFH scan flop after the floorplan and stitched by location after global
+placement. The SDFH flop has only an inverted output, so chains invert. A chain
+crosses between clk and pclk flops only through a lockup latch. Reset and
+crossing synchronizer stages are excluded from the chains. In shift mode
+(``scan_en`` and ``test_mode`` high) every clock gate passes its clock.
