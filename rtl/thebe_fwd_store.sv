@@ -1,0 +1,137 @@
+// ----------------------------------------------------------------------------
+// thebe_fwd_store.sv  Level sets, luma decision and chroma results
+// ----------------------------------------------------------------------------
+
+module thebe_fwd_store (
+  input  logic              clk,
+  input  logic              luma_load,
+  input  logic              chroma_load,
+
+  input  logic              write,
+  input  logic              write_phase,
+  input  logic [2:0]        write_column,
+  input  logic [3:0][15:0]  write_level,
+  input  logic [3:0][17:0]  write_dq,
+
+  input  logic              luma_close,
+  input  logic [2:0]        luma_close_mode,
+  input  logic              chroma_close,
+  input  logic              chroma_close_plane,
+  input  logic [15:0]       block_rate,
+  input  logic [31:0]       block_distortion,
+  input  logic [31:0]       block_cost,
+
+  output logic [2:0]        luma_mode,
+  output logic [63:0][15:0] luma_levels,
+  output logic [63:0][17:0] luma_dq,
+  output logic [31:0]       luma_dist,
+  output logic [15:0]       luma_rate,
+  output logic [31:0]       luma_cost,
+  output logic [15:0][15:0] cb_levels,
+  output logic [15:0][15:0] cr_levels,
+  output logic [15:0][17:0] cb_dq,
+  output logic [15:0][17:0] cr_dq,
+  output logic [15:0]       cb_rate,
+  output logic [15:0]       cr_rate,
+  output logic [31:0]       cb_cost,
+  output logic [31:0]       cr_cost
+);
+
+  // ==========================================================================
+  // Current set
+  // ==========================================================================
+
+  // Entry 8r + c takes lane r / 2 on cycles of phase r % 2 and column c. Luma
+  // coefficient (u, v) lands at 8u + v. Chroma (u, v) lands at 16u + v for Cb
+  // and 16u + 8 + v for Cr, where it stays until the chroma results load,
+  // before the next block overwrites it.
+  logic [63:0][15:0] current_levels;
+  logic [63:0][17:0] current_dq;
+
+  for (genvar entry = 0; entry < 64; entry++) begin : g_current
+    localparam int ROW    = entry / 8;
+    localparam int COLUMN = entry % 8;
+    localparam int LANE   = ROW / 2;
+    localparam int PHASE  = ROW % 2;
+
+    always_ff @(posedge clk) begin
+      if (write && write_phase == PHASE[0] && write_column == COLUMN[2:0]) begin
+        current_levels[entry] <= write_level[LANE];
+        current_dq[entry]     <= write_dq[LANE];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Best luma mode so far
+  // ==========================================================================
+
+  logic [63:0][15:0] best_levels;
+  logic [63:0][17:0] best_dq;
+  logic [2:0]        best_mode;
+  logic [31:0]       best_distortion;
+  logic [15:0]       best_rate;
+  logic [31:0]       best_cost;
+  logic              better;
+
+  // The lower mode wins a tie
+  assign better = (luma_close_mode == 3'd0) || (block_cost < best_cost);
+
+  always_ff @(posedge clk) begin
+    if (luma_close && better) begin
+      best_levels     <= current_levels;
+      best_dq         <= current_dq;
+      best_mode       <= luma_close_mode;
+      best_distortion <= block_distortion;
+      best_rate       <= block_rate;
+      best_cost       <= block_cost;
+    end
+  end
+
+  // ==========================================================================
+  // Luma decision
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (luma_load) begin
+      luma_mode   <= best_mode;
+      luma_levels <= best_levels;
+      luma_dq     <= best_dq;
+      luma_dist   <= best_distortion;
+      luma_rate   <= best_rate;
+      luma_cost   <= best_cost;
+    end
+  end
+
+  // ==========================================================================
+  // Chroma results
+  // ==========================================================================
+
+  logic [15:0] pending_rate [2];
+  logic [31:0] pending_cost [2];
+
+  always_ff @(posedge clk) begin
+    if (chroma_close) begin
+      pending_rate[chroma_close_plane] <= block_rate;
+      pending_cost[chroma_close_plane] <= block_cost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chroma_load) begin
+      for (int u = 0; u < 4; u++) begin
+        for (int v = 0; v < 4; v++) begin
+          cb_levels[4*u+v] <= current_levels[16*u+v];
+          cr_levels[4*u+v] <= current_levels[16*u+8+v];
+          cb_dq[4*u+v]     <= current_dq[16*u+v];
+          cr_dq[4*u+v]     <= current_dq[16*u+8+v];
+        end
+      end
+      cb_rate <= pending_rate[0];
+      cr_rate <= pending_rate[1];
+      cb_cost <= pending_cost[0];
+      cr_cost <= pending_cost[1];
+    end
+  end
+
+endmodule
