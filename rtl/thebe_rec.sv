@@ -1,0 +1,437 @@
+// ----------------------------------------------------------------------------
+// thebe_rec.sv  Luma and chroma reconstruction, edges, results held
+// ----------------------------------------------------------------------------
+
+module thebe_rec
+  import thebe_pkg::*;
+(
+  input  logic              clk,
+  input  logic [6:0]        cycle,
+  input  logic              slot,
+
+  input  logic [2:0]        luma_mode,
+  input  logic [63:0][15:0] luma_levels,
+  input  logic [63:0][17:0] luma_dq,
+  input  logic [31:0]       luma_dist,
+  input  logic [15:0]       luma_rate,
+  input  logic [31:0]       luma_cost,
+
+  output logic              resid_a_read,
+  output logic [6:0]        resid_a_address,
+  output logic              resid_b_read,
+  output logic [6:0]        resid_b_address,
+  input  logic [63:0]       resid_a_data,
+  input  logic [63:0]       resid_b_data,
+  input  logic [63:0][9:0]  luma_src,
+
+  input  logic [15:0][17:0] cb_dq,
+  input  logic [15:0][17:0] cr_dq,
+  input  logic [15:0][9:0]  cb_pred,
+  input  logic [15:0][9:0]  cr_pred,
+
+  output logic [7:0][9:0]   luma_bottom,
+  output logic [7:0][9:0]   luma_right,
+  output logic [15:0][11:0] luma_sums,
+  output logic [3:0][9:0]   cb_bottom,
+  output logic [3:0][9:0]   cr_bottom,
+  output logic [3:0][9:0]   cb_right,
+  output logic [3:0][9:0]   cr_right,
+
+  output logic [2:0]        o_luma_mode,
+  output logic [31:0]       o_luma_dist,
+  output logic [15:0]       o_luma_rate,
+  output logic [31:0]       o_luma_cost,
+  output logic [63:0][15:0] o_luma_levels,
+  output logic [63:0][9:0]  o_luma_recon,
+  output logic [15:0][9:0]  o_cb_recon,
+  output logic [15:0][9:0]  o_cr_recon
+);
+
+  typedef logic signed [17:0] clamped_t;
+  typedef logic signed [15:0] narrow_t;
+
+  // ---------------------------------------------------------------------------
+  // Schedule
+  // ---------------------------------------------------------------------------
+
+  // Stage R luma, final rank five cycles after issue
+  localparam int LUMA_LATENCY   = 5;
+  localparam int ROW_ISSUE      = R_DECISION;
+  localparam int ROW_FINAL      = ROW_ISSUE + LUMA_LATENCY;
+  localparam int COLUMN_ISSUE   = ROW_FINAL + 8;
+  localparam int COLUMN_FINAL   = COLUMN_ISSUE + LUMA_LATENCY;
+  localparam int PRED_LOAD      = COLUMN_FINAL - 1;
+  localparam int LUMA_EDGE_LOAD = R_EDGE_READY - 1;
+  localparam int CARRY          = WINDOW - 1;
+
+  // Stage O chroma, two vectors a cycle in the order Cb rows, Cr rows, Cb
+  // columns and Cr columns
+  localparam int CHROMA_ISSUE    = O_DECISION;
+  localparam int CHROMA_HADAMARD = CHROMA_ISSUE + 2;
+  localparam int CHROMA_FINAL    = CHROMA_ISSUE + 3;
+  localparam int CHROMA_LOAD     = O_EDGE_READY - 1;
+
+  // Offsets into the schedule
+  logic [6:0] read_a_offset;
+  logic [6:0] read_b_offset;
+  logic [6:0] capture_a_offset;
+  logic [6:0] capture_b_offset;
+  logic [6:0] row_issue_offset;
+  logic [2:0] column_issue_offset;
+  logic [6:0] row_final_offset;
+  logic [6:0] column_final_offset;
+  logic [2:0] pred_offset;
+  logic [2:0] chroma_issue_offset;
+  logic [6:0] chroma_hadamard_offset;
+  logic [6:0] chroma_final_offset;
+
+  assign read_a_offset          = cycle - 7'(R_WINNER_READ - 1);
+  assign read_b_offset          = cycle - 7'(R_WINNER_READ);
+  assign capture_a_offset       = cycle - 7'(R_WINNER_READ + 1);
+  assign capture_b_offset       = cycle - 7'(R_WINNER_READ + 2);
+  assign row_issue_offset       = cycle - 7'(ROW_ISSUE);
+  assign column_issue_offset    = 3'(cycle - 7'(COLUMN_ISSUE));
+  assign row_final_offset       = cycle - 7'(ROW_FINAL);
+  assign column_final_offset    = cycle - 7'(COLUMN_FINAL);
+  assign pred_offset            = 3'(cycle - 7'(PRED_LOAD));
+  assign chroma_issue_offset    = 3'(cycle - 7'(CHROMA_ISSUE));
+  assign chroma_hadamard_offset = cycle - 7'(CHROMA_HADAMARD);
+  assign chroma_final_offset    = cycle - 7'(CHROMA_FINAL);
+
+  // ---------------------------------------------------------------------------
+  // Arithmetic
+  // ---------------------------------------------------------------------------
+
+  // Row result, Round2 by 1 and clipped to 16 bits
+  function automatic logic [15:0] scale_row(input clamped_t value);
+    logic signed [18:0] rounded;
+    rounded = (19'(value) + 19'sd1) >>> 1;
+    if (rounded > 19'sd32767) begin
+      rounded = 19'sd32767;
+    end
+    if (rounded < -19'sd32768) begin
+      rounded = -19'sd32768;
+    end
+    return rounded[15:0];
+  endfunction
+
+  // Column result, Round2 by 4, prediction added and clipped to a pixel.
+  // The rounding constant and the prediction share one add, since 16 times
+  // the prediction leaves the low four bits free.
+  function automatic logic [9:0] reconstruct(
+    input clamped_t   value,
+    input logic [9:0] prediction
+  );
+    logic signed [19:0] offset;
+    logic signed [19:0] sum;
+    offset = {6'b0, prediction, 4'b1000};
+    sum = (20'(value) + offset) >>> 4;
+    if (sum > 20'sd1023) begin
+      sum = 20'sd1023;
+    end
+    if (sum < 20'sd0) begin
+      sum = 20'sd0;
+    end
+    return sum[9:0];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Winner residual reads
+  // ---------------------------------------------------------------------------
+
+  // Patch p from macro A at R 21 + 2p and from macro B at R 22 + 2p
+  always_ff @(posedge clk) begin
+    resid_a_read <= read_a_offset < 7'd16 && !read_a_offset[0];
+    resid_a_address <= {slot, luma_mode, read_a_offset[3:1]};
+    resid_b_read <= read_b_offset < 7'd16 && !read_b_offset[0];
+    resid_b_address <= {slot, luma_mode, read_b_offset[3:1]};
+  end
+
+  // Read data is taken in its first cycle, because the forward path reads the
+  // same macro in the next one. Only the low ten bits are kept, since the
+  // residual is the source minus a 10-bit prediction and the prediction is
+  // therefore exact modulo 1024.
+  logic       capture_a;
+  logic       capture_b;
+  logic [2:0] capture_a_patch;
+  logic [2:0] capture_b_patch;
+  logic [5:0] capture_a_entry;
+  logic [5:0] capture_b_entry;
+
+  assign capture_a       = capture_a_offset < 7'd16 && !capture_a_offset[0];
+  assign capture_b       = capture_b_offset < 7'd16 && !capture_b_offset[0];
+  assign capture_a_patch = capture_a_offset[3:1];
+  assign capture_b_patch = capture_b_offset[3:1];
+  assign capture_a_entry = {capture_a_patch[2:1], 1'b0, capture_a_patch[0], 2'b00};
+  assign capture_b_entry = {capture_b_patch[2:1], 1'b1, capture_b_patch[0], 2'b00};
+
+  logic [63:0][9:0] residual;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (capture_a) begin
+        residual[capture_a_entry + 6'(k)] <= resid_a_data[16*k +: 10];
+      end
+      if (capture_b) begin
+        residual[capture_b_entry + 6'(k)] <= resid_b_data[16*k +: 10];
+      end
+    end
+  end
+
+  // Prediction of one column, ready for the final rank
+  logic [7:0][9:0] luma_pred;
+  logic [2:0]      pred_column;
+
+  assign pred_column = pred_offset;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      luma_pred[i] <= luma_src[8*i + int'(pred_column)] - residual[8*i + int'(pred_column)];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Luma inverse DCT 8x8
+  // ---------------------------------------------------------------------------
+
+  // The transpose buffer takes the row results, then the reconstructed
+  // pixels column by column, and holds them to the end of the window.
+  logic [63:0][15:0] luma_transpose;
+
+  // Rows from the dequantized levels, then columns from the buffer
+  logic             luma_rows;
+  logic [2:0]       luma_row;
+  logic [2:0]       luma_column;
+  logic [7:0][17:0] luma_input;
+
+  assign luma_rows   = row_issue_offset < 7'd8;
+  assign luma_row    = row_issue_offset[2:0];
+  assign luma_column = column_issue_offset;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      if (luma_rows) begin
+        luma_input[i] = luma_dq[8*int'(luma_row) + i];
+      end
+      else begin
+        luma_input[i] = 18'(narrow_t'(luma_transpose[8*i + int'(luma_column)]));
+      end
+    end
+  end
+
+  logic [7:0][17:0] luma_output;
+
+  thebe_rec_idct8 u_idct8 (
+    .clk      (clk),
+    .column   (!luma_rows),
+    .x        (luma_input),
+    .y        (luma_output)
+  );
+
+  clamped_t [7:0] luma_result;
+
+  always_ff @(posedge clk) begin
+    luma_result <= luma_output;
+  end
+
+  // Final rank, row scaling or reconstruction, into the buffer
+  logic       row_final;
+  logic       column_final;
+  logic [2:0] final_row;
+  logic [2:0] final_column;
+
+  assign row_final    = row_final_offset < 7'd8;
+  assign column_final = column_final_offset < 7'd8;
+  assign final_row    = row_final_offset[2:0];
+  assign final_column = column_final_offset[2:0];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (row_final) begin
+        luma_transpose[8*int'(final_row) + i] <= scale_row(luma_result[i]);
+      end
+      if (column_final) begin
+        luma_transpose[8*i + int'(final_column)] <= {6'b0, reconstruct(luma_result[i], luma_pred[i])};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Luma edges
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (cycle == 7'(LUMA_EDGE_LOAD)) begin
+      for (int i = 0; i < 8; i++) begin
+        luma_bottom[i] <= luma_transpose[56 + i][9:0];
+        luma_right[i] <= luma_transpose[8*i + 7][9:0];
+      end
+      for (int u = 0; u < 4; u++) begin
+        for (int v = 0; v < 4; v++) begin
+          luma_sums[4*u + v] <= 12'(luma_transpose[16*u + 2*v][9:0])
+                              + 12'(luma_transpose[16*u + 2*v + 1][9:0])
+                              + 12'(luma_transpose[16*u + 2*v + 8][9:0])
+                              + 12'(luma_transpose[16*u + 2*v + 9][9:0]);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Luma result carried through stages C and O
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]        carried_mode;
+  logic [31:0]       carried_dist;
+  logic [15:0]       carried_rate;
+  logic [31:0]       carried_cost;
+  logic [63:0][15:0] carried_levels;
+  logic [63:0][9:0]  carried_recon;
+
+  always_ff @(posedge clk) begin
+    if (cycle == 7'(CARRY)) begin
+      carried_mode <= luma_mode;
+      carried_dist <= luma_dist;
+      carried_rate <= luma_rate;
+      carried_cost <= luma_cost;
+      carried_levels <= luma_levels;
+      for (int i = 0; i < 64; i++) begin
+        carried_recon[i] <= luma_transpose[i][9:0];
+      end
+      o_luma_mode <= carried_mode;
+      o_luma_dist <= carried_dist;
+      o_luma_rate <= carried_rate;
+      o_luma_cost <= carried_cost;
+      o_luma_levels <= carried_levels;
+      o_luma_recon <= carried_recon;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chroma inverse DCT 4x4
+  // ---------------------------------------------------------------------------
+
+  logic [15:0][15:0] cb_transpose;
+  logic [15:0][15:0] cr_transpose;
+
+  // The first engine takes even rows or columns and the second the odd ones
+  logic             chroma_columns;
+  logic             chroma_plane;
+  logic [1:0]       chroma_pair;
+  logic [3:0][17:0] first_input;
+  logic [3:0][17:0] second_input;
+
+  assign chroma_columns = chroma_issue_offset[2];
+  assign chroma_plane   = chroma_issue_offset[1];
+  assign chroma_pair    = {chroma_issue_offset[0], 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (chroma_columns) begin
+        if (chroma_plane) begin
+          first_input[i] = 18'(narrow_t'(cr_transpose[4*i + int'(chroma_pair)]));
+          second_input[i] = 18'(narrow_t'(cr_transpose[4*i + int'(chroma_pair) + 1]));
+        end
+        else begin
+          first_input[i] = 18'(narrow_t'(cb_transpose[4*i + int'(chroma_pair)]));
+          second_input[i] = 18'(narrow_t'(cb_transpose[4*i + int'(chroma_pair) + 1]));
+        end
+      end
+      else begin
+        if (chroma_plane) begin
+          first_input[i] = cr_dq[4*int'(chroma_pair) + i];
+          second_input[i] = cr_dq[4*int'(chroma_pair) + 4 + i];
+        end
+        else begin
+          first_input[i] = cb_dq[4*int'(chroma_pair) + i];
+          second_input[i] = cb_dq[4*int'(chroma_pair) + 4 + i];
+        end
+      end
+    end
+  end
+
+  logic [3:0][15:0] first_output;
+  logic [3:0][15:0] second_output;
+
+  thebe_rec_idct4 u_idct4_first (
+    .clk (clk),
+    .x   (first_input),
+    .y   (first_output)
+  );
+
+  thebe_rec_idct4 u_idct4_second (
+    .clk (clk),
+    .x   (second_input),
+    .y   (second_output)
+  );
+
+  // Row results go straight into the buffers, column results wait a cycle
+  logic       hadamard_rows;
+  logic       hadamard_plane;
+  logic [1:0] hadamard_pair;
+
+  assign hadamard_rows  = chroma_hadamard_offset < 7'd4;
+  assign hadamard_plane = chroma_hadamard_offset[1];
+  assign hadamard_pair  = {chroma_hadamard_offset[0], 1'b0};
+
+  narrow_t [3:0] first_result;
+  narrow_t [3:0] second_result;
+
+  always_ff @(posedge clk) begin
+    first_result <= first_output;
+    second_result <= second_output;
+  end
+
+  // Final rank, reconstruction into the buffers
+  logic       chroma_final;
+  logic       final_plane;
+  logic [1:0] final_pair;
+
+  assign chroma_final = chroma_final_offset >= 7'd4 && chroma_final_offset < 7'd8;
+  assign final_plane  = chroma_final_offset[1];
+  assign final_pair   = {chroma_final_offset[0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (hadamard_rows && !hadamard_plane) begin
+        cb_transpose[4*int'(hadamard_pair) + i] <= first_output[i];
+        cb_transpose[4*int'(hadamard_pair) + 4 + i] <= second_output[i];
+      end
+      if (hadamard_rows && hadamard_plane) begin
+        cr_transpose[4*int'(hadamard_pair) + i] <= first_output[i];
+        cr_transpose[4*int'(hadamard_pair) + 4 + i] <= second_output[i];
+      end
+      if (chroma_final && !final_plane) begin
+        cb_transpose[4*i + int'(final_pair)] <= {6'b0, reconstruct(clamped_t'(first_result[i]), cb_pred[4*i + int'(final_pair)])};
+        cb_transpose[4*i + int'(final_pair) + 1] <= {6'b0, reconstruct(clamped_t'(second_result[i]), cb_pred[4*i + int'(final_pair) + 1])};
+      end
+      if (chroma_final && final_plane) begin
+        cr_transpose[4*i + int'(final_pair)] <= {6'b0, reconstruct(clamped_t'(first_result[i]), cr_pred[4*i + int'(final_pair)])};
+        cr_transpose[4*i + int'(final_pair) + 1] <= {6'b0, reconstruct(clamped_t'(second_result[i]), cr_pred[4*i + int'(final_pair) + 1])};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chroma reconstruction and edges
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (cycle == 7'(CHROMA_LOAD)) begin
+      for (int i = 0; i < 16; i++) begin
+        o_cb_recon[i] <= cb_transpose[i][9:0];
+        o_cr_recon[i] <= cr_transpose[i][9:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      cb_bottom[i] = o_cb_recon[12 + i];
+      cr_bottom[i] = o_cr_recon[12 + i];
+      cb_right[i] = o_cb_recon[4*i + 3];
+      cr_right[i] = o_cr_recon[4*i + 3];
+    end
+  end
+
+endmodule
