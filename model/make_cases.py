@@ -171,7 +171,7 @@ def build_case(name, order, picture, header_for, table, alpha_count, restart=Non
             "restart": len(order) if restart is None else restart, "alpha_count": alpha_count}
 
 
-def typical_header(x0=0, tile_row_start=0, alpha=(-4, -4), lam=600):
+def typical_header(x0=0, tile_row_start=0, alpha=(1, -3), lam=600):
     def header_for(index, x, y):
         header = steps(220, 260, 200, 240)
         header.update(availability(x, y, x0, tile_row_start))

@@ -4,7 +4,7 @@
 
 import math
 
-ALPHAS = 8
+ALPHAS = 4
 WINDOW = 96
 
 # Filter-intra taps, AV1 specification section 7.11.2.3

@@ -222,6 +222,7 @@ module thebe_ird
   // Edge unit, line buffers, left-column store, scoreboard
   thebe_edge u_edge (
     .clk             (gated_clk[REGION_EDGE]),
+    .clk_free        (clk),
     .rst             (rst),
     .stall           (stall[REGION_EDGE]),
     .cycle           (cycle),
@@ -320,7 +321,8 @@ module thebe_ird
 
   // CfL array
   thebe_cfl #(
-    .ALPHA_COUNT     (ALPHAS)
+    .ALPHA_COUNT     (ALPHAS),
+    .PIXELS          (ALPHA_PIXELS)
   ) u_cfl (
     .clk             (gated_clk[REGION_CFL]),
     .cycle           (cycle),

@@ -5,7 +5,8 @@
 package thebe_pkg;
 
   // Sizes
-  localparam int ALPHAS      = 8;
+  localparam int ALPHAS      = 4;
+  localparam int ALPHA_PIXELS = 1;
   localparam int PIXEL_BITS  = 10;
   localparam int RESID_BITS  = 11;
   localparam int LEVEL_BITS  = 16;
