@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# synth.tcl  Lane synthesis at the slow corner
+# ----------------------------------------------------------------------------
+
+lassign $argv top out sdc
+set sources [lrange $argv 3 end]
+file mkdir $out
+set_thread_count 8
+
+# Libraries, standard cells first and macros last
+set libs $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
+  read_liberty $libs/$macro.lib
+}
+
+# Cells
+# DFFHQx4 is barred because it has no scan twin, and every flop is swapped for SDFH in the layout.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# Registers
+# Keeping equal registers holds the stall copies of u_ctrl, one per floorplan region.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Synchronizers stay modules, so that layout can keep their stages out of
+# the scan chains.
+set_keep_hierarchy {thebe_sync* thebe_reset_sync*}
+
+# Design and constraints
+read_rtl -top $top -ignore_assertions {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+# Clock gates
+# An instantiated gate whose enable folds to a constant is only kept under dont_touch.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
+
+# Build
+synthesize
+report_results
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+
+# Netlist and constraints
+write_netlist $out/$top.v
+
+set in [open $out/$top.v]
+set names {}
+foreach line [split [read $in] \n] {
+  if {[regexp {^\s*thebe_(?:reset_)?sync\S*\s+\\?(\S+)\s*\(} $line -> name]} {
+    lappend names $name
+  }
+}
+close $in
+set list_out [open $out/synchronizers.txt w]
+puts -nonewline $list_out [join [lsort -unique $names] \n]
+close $list_out
+set in [open $sdc]
+set text [read $in]
+close $in
+set sdc_out [open $out/$top.sdc w]
+puts -nonewline $sdc_out [netlist_names $text]
+close $sdc_out
