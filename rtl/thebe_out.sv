@@ -15,65 +15,89 @@ module thebe_out (
   logic [1:0]        skid_valid;
   logic [1:0][127:0] skid_data;
   logic              output_free;
-  logic              skid_pop;
-  logic              skid_push;
-  logic              head_load;
-  logic              tail_load;
 
-  // Entry 0 of the skid buffer is the older beat
+  // Next state for a free output register and for a held one. res_ready,
+  // which arrives late from the controller, only selects between them.
+  logic              valid_if_free;
+  logic [1:0]        skid_valid_if_free;
+  logic [1:0]        skid_valid_if_held;
+  logic [127:0]      data_if_free;
+  logic [127:0]      head_if_free;
+  logic [127:0]      head_if_held;
+  logic [127:0]      tail_if_free;
+  logic [127:0]      tail_if_held;
+
   assign output_free = ~res_valid | res_ready;
-  assign skid_pop    = output_free & skid_valid[0];
-  assign skid_push   = beat_valid & ~(output_free & ~skid_valid[0]);
-  assign head_load   = skid_push & (skid_pop ? ~skid_valid[1] : ~skid_valid[0]);
-  assign tail_load   = skid_push & (skid_pop ? skid_valid[1] : skid_valid[0]);
 
   // ==========================================================================
-  // Output register
+  // Free: the skid head (or the new beat) moves to the output register
+  // ==========================================================================
+
+  assign valid_if_free         = skid_valid[0] | beat_valid;
+  assign skid_valid_if_free[0] = skid_valid[0] & (skid_valid[1] | beat_valid);
+  assign skid_valid_if_free[1] = skid_valid[0] & skid_valid[1] & beat_valid;
+
+  always_comb begin
+    data_if_free = res_data;
+    head_if_free = skid_data[0];
+    tail_if_free = skid_data[1];
+    if (skid_valid[0]) begin
+      data_if_free = skid_data[0];
+      if (skid_valid[1]) begin
+        head_if_free = skid_data[1];
+        if (beat_valid) begin
+          tail_if_free = beat_data;
+        end
+      end else if (beat_valid) begin
+        head_if_free = beat_data;
+      end
+    end else if (beat_valid) begin
+      data_if_free = beat_data;
+    end
+  end
+
+  // ==========================================================================
+  // Held: a new beat joins the skid buffer
+  // ==========================================================================
+
+  assign skid_valid_if_held[0] = skid_valid[0] | beat_valid;
+  assign skid_valid_if_held[1] = skid_valid[1] | (skid_valid[0] & beat_valid);
+
+  always_comb begin
+    head_if_held = skid_data[0];
+    tail_if_held = skid_data[1];
+    if (beat_valid && !skid_valid[0]) begin
+      head_if_held = beat_data;
+    end
+    if (beat_valid && skid_valid[0]) begin
+      tail_if_held = beat_data;
+    end
+  end
+
+  // ==========================================================================
+  // Registers
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid <= 1'b0;
-    end else if (output_free) begin
-      res_valid <= skid_valid[0] | beat_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      res_data <= skid_data[0];
-    end else if (output_free && beat_valid) begin
-      res_data <= beat_data;
-    end
-  end
-
-  // ==========================================================================
-  // Skid buffer
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
+      res_valid  <= 1'b0;
       skid_valid <= '0;
-    end else if (skid_pop) begin
-      skid_valid[0] <= skid_valid[1] | skid_push;
-      skid_valid[1] <= skid_valid[1] & skid_push;
-    end else if (skid_push) begin
-      skid_valid[0] <= 1'b1;
-      skid_valid[1] <= skid_valid[0];
+    end else if (output_free) begin
+      res_valid  <= valid_if_free;
+      skid_valid <= skid_valid_if_free;
+    end else begin
+      skid_valid <= skid_valid_if_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_pop && skid_valid[1]) begin
-      skid_data[0] <= skid_data[1];
-    end else if (head_load) begin
-      skid_data[0] <= beat_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tail_load) begin
-      skid_data[1] <= beat_data;
+    if (output_free) begin
+      res_data     <= data_if_free;
+      skid_data[0] <= head_if_free;
+      skid_data[1] <= tail_if_free;
+    end else begin
+      skid_data[0] <= head_if_held;
+      skid_data[1] <= tail_if_held;
     end
   end
 
