@@ -133,7 +133,7 @@ its start and three at its end.
 4 Stall and hold
 ================
 
-Output ready and hold merge into one registered stall:
+Output ready and hold merge into one registered stall::
 
     stall <= hold | (res_valid & ~res_ready)
 
@@ -141,7 +141,9 @@ From the edge after the stall register is set, the whole pipeline holds,
 including the window counter, every SRAM enable and every clock gate.
 ``blk_ready`` is registered and low while the stall is set, while the input
 buffer holds a complete job that has not entered the pipeline, and while the
-core is in reset. The output register keeps its beat until it is taken, and a
+core is in reset. Its register is loaded from the stall register's own inputs
+and from the handshake of a job's 14th beat, so it falls on the same edge as
+the stall register rises. The output register keeps its beat until it is taken, and a
 two-entry skid buffer takes the one beat produced before the stall acts.
 Results are never lost or repeated under any pattern of hold and
 ``res_ready``.
@@ -156,9 +158,13 @@ Hold does not stop the APB slave or the rate-table write path.
 
 A core reset (``rst_n`` low) empties the pipeline and drops every job in
 flight, the job in the input buffer, any partly sent result, and a beat
-offered on the edge where the reset takes hold. ``blk_ready`` and
-``res_valid`` stay low until the synchronized reset has ended, and the first
-beat after it is the first beat of a job. Edges already written by dropped
+offered on the edge where the reset takes hold. The reset passes a two-flop
+synchronizer and one more register, so it takes hold on the second rising
+edge of clk after ``rst_n`` falls, and a beat may still move on the first.
+``blk_ready`` and ``res_valid`` are low from that second edge, and rise at the
+earliest on the fourth edge after ``rst_n`` rises. The first beat after the
+reset is the first beat of a job. ``rst_n`` must stay low for at least two
+clk cycles. Edges already written by dropped
 jobs are not undone, so the controller restarts at the first block of a tile
 with both availability bits low. The rate table keeps its contents.
 
@@ -220,9 +226,10 @@ Line-buffer merge against reads     Fixed by the window schedule: stage P reads
 Residual slot reuse                 The winner read of patch p (R 21 + 2p and
                                     22 + 2p) precedes the predictor's write of
                                     that patch (P 27 + 5p or later)
-Left-column entry reuse             The scoreboard holds a job while an older
-                                    job in P to C uses the entry from another
-                                    superblock row
+Left-column entry reuse             Fixed by the order rules: two block rows
+                                    with equal indices modulo 8 are never
+                                    interleaved (lane specification, section
+                                    3.2)
 Subsampled-luma word                Stage C reads at cycle 0, before stage R
                                     writes at cycle 66
 APB write against core reset        PSLVERR, the word is old or new

@@ -87,8 +87,11 @@ P     8            Luma neighbours valid at the predictor
 P     24 + 5p + m  Predictor issues patch p (0 to 7) of mode m (0 to 4)
 P     27 + 5p + m  Residual words of that patch written
 T     0 to 79      Residual reads, one word a cycle (section 4.3)
-T     80 to 83     Cb survivor residual rows 0 to 3 into the forward path
-T     84 to 87     Cr survivor residual rows 0 to 3 into the forward path
+T     4 to 82      Luma residual rows enter the row pass, one 8-pixel row at
+                   every even cycle (read two to four cycles earlier)
+T     84 to 94     Survivor residual rows enter the row pass at every even
+                   cycle: Cb rows 0 to 3, then Cr rows 0 and 1
+T     0, 2         Cr rows 2 and 3, in the first cycles of the next window
 R     20           Luma decision valid
 R     21 to 36     Winner residual reads, patch p at 21 + 2p (macro A) and
                    22 + 2p (macro B)
@@ -99,7 +102,7 @@ R     66           Subsampled-luma write, left-column store luma write
 C     0            Subsampled-luma read, chroma line-buffer read of the
                    first word
 C     1            Chroma line-buffer read of the second word
-C     4            Left-column store chroma read, chroma corners written
+C     4            Left-column store chroma read
 C     12           CfL AC and chroma DC valid at the CfL array
 C     78           Survivors valid (alpha, prediction, residual)
 O     28           Chroma decision valid
@@ -110,8 +113,12 @@ O     50           Left-column store chroma write
 O     48 to 73     Result beats 0 to 25 offered to the output register
 ===== ============ ==========================================================
 
-The forward path is busy in T cycles 0 to 87. Every other stage leaves at
-least 15 cycles of its window unused.
+The row pass of the forward path takes one row at every even cycle, luma
+from T 4 to 82 and chroma from 84 to 94 and at 0 and 2 of the next window,
+when the survivors of the job, now in stage O, are still held (section 6.2).
+The next job's luma rows start at 4, so the entry is never asked for two rows
+in one cycle, and the residual read path has no cycle to spare for another
+register. Every other stage leaves at least 15 cycles of its window unused.
 
 2.3 Memory port schedule
 ------------------------
@@ -140,6 +147,41 @@ of that slot at P 27 + 5p, so every read comes at least five cycles before the
 write that replaces the word. In stage C the subsampled-luma word is read at
 cycle 0, before the job in stage R writes its own word at cycle 66.
 
+2.4 Storage and size
+--------------------
+
+The plan estimated about 25,000 bits of storage in flight and 62,000 cells at
+K = 8, and asked that K be set within 4 to 12 to the value nearest 50,000
+placed cells. The first synthesis at K = 8 counted 161,485 cells and 35,379
+flops, so K is 4, and at K = 4 the lane still counts 129,651 cells. The planned
+size is therefore corrected to about 130,000 cells, for the reason that the
+storage table below gives. The flops of the synthesized netlist at K = 4 are
+listed by unit in the following table.
+
+======= ======= ============ ==================================================
+Unit    Flops   Plan (bits)  Main storage
+======= ======= ============ ==================================================
+u_fwd   12,828  7,000        Transpose, three luma level and dequantized sets
+                             (current, best, output: 64 x 34 bits each),
+                             chroma sets, pipeline
+u_rec   7,572   6,300        Luma levels and reconstruction carried from R to
+                             C and from C to O, transpose buffers, pipeline
+u_in    5,097   5,100        Four luma and five chroma and header slots
+u_cfl   2,134   1,250        Broadcast registers, SSE, held survivors
+u_edge  2,125   2,200        Left-column store, neighbours, scoreboard
+u_rate  1,058   1,024        Rate table
+u_pred  867     1,200        Neighbour state and loop registers
+other   616     810          Output register and skid buffer, record, APB,
+                             control
+Total   32,297  about 25,000
+======= ======= ============ ==================================================
+
+The forward path keeps the dequantized coefficients beside the levels, so
+that the reconstruction needs no multiplier, and the results of a job are
+held for two windows after its decision, which the plan's table counted once.
+Each flop also brings its load multiplexer, because the kit has no flop with
+an enable. Figures are from the synthesis of commit a5c0010.
+
 3 Job order and scoreboard
 ==========================
 
@@ -151,7 +193,7 @@ anti-diagonal order: diagonal d = r + c from 0 to 14, and inside a diagonal
 row r ascending, where (r, c) is the block's place in its superblock.
 Superblocks follow in raster order over the tile column. Let A0 to A63 be the
 blocks of one superblock in that order and B0 to B63 those of the next. The
-last six blocks of A are interleaved with the first three of B as follows.
+last six blocks of A are interleaved with the first three of B as follows::
 
     A57  A58  A59  A60  B0  A61  A62  B1  B2  A63  B3  B4 ...
 
@@ -177,28 +219,41 @@ Index    Blocks
 3.2 Other orders
 ----------------
 
-The lane accepts any order in which every block follows its left, above and
-above-left neighbours, and each block row of the tile column is visited left
-to right. The results are bit-exact in every such order, and only the
-throughput falls. Other orders are outside this specification, and their
+The lane accepts any order in which
+
+* every block follows its left, above and above-left neighbours,
+* each block row of the tile column is visited left to right, and
+* two block rows whose indices are equal modulo 8 are never interleaved: one
+  is finished before the other starts.
+
+The results are bit-exact in every such order, and only the throughput falls.
+The third rule protects the left-column store (section 4.2), whose entry for
+row y is reused by rows y + 8 and y - 8, also across frames and restarts. Without it, a column-first order over nine rows
+((x, 0) to (x, 8), then (x + 1, 0) to (x + 1, 8)) lets block (x + 1, 0) read the
+entry after block (x, 8) has overwritten it, when no job of row y is in
+flight for the scoreboard to see. The conforming order of section 3.1 meets
+all three rules. Other orders are outside this specification, and their
 results are undefined.
 
 3.3 Scoreboard
 --------------
 
-The edge unit holds the position of the job in each stage. At cycle 95 of
-every window it admits the job waiting in the input buffer into stage P,
-unless one of the following holds, in which case stage P runs a bubble.
+The edge unit holds the position of the job in each stage. At cycle 94 of
+every window it decides, in a register, whether the job waiting in the input
+buffer enters stage P at the window end. The job is admitted unless one of the
+following holds, in which case stage P runs a bubble.
 
 * A left, above or above-left neighbour of the waiting job is in stage P or T
   (it would be in T or R during the new job's window P).
 * A job in stage P, T, R or C has the same block row modulo 8 as the waiting
-  job and a different superblock row (the left-column store entry, section
-  4.2, is still in use).
+  job and a different superblock row. This guard never fires in the
+  conforming order, and the order rules of section 3.2 already protect the
+  left-column store, so in other accepted orders it only adds bubbles.
 
 Positions are compared as block coordinates (x, y) in the tile column, with
-x from 0 to 319 and y from 0 to 539. A job waiting while the input buffer is
-not complete is not admitted.
+x from 0 to 319 and y from 0 to 539. A job whose last input beat arrives after
+cycle 93 waits for the next window. In steady state a job's 14 beats arrive
+in the first cycles of the window before its own, so this costs nothing.
 
 4 Neighbour storage
 ===================
@@ -226,16 +281,17 @@ A chroma block covers 4 x0 to 4 x0 + 3, in one or two words starting with
 ---------------------
 
 The left-column store has one entry for each block row of a superblock,
-indexed by y mod 8. An entry holds eight luma pixels, four Cb and four Cr
-pixels (the right column of the last block reconstructed in that row), and a
-corner pixel for each plane.
+indexed by y mod 8. An entry holds the eight luma pixels of the right column
+of the last block reconstructed in that row, its luma corner, and the sums of
+the four Cb and of the four Cr pixels of that column. The chroma DC is the
+only reader of the chroma column and uses only its sum, and no chroma corner
+is needed, because CfL and DC_PRED read no above-left pixel.
 
-The corner of block (x, y) is the last above pixel that block (x - 1, y) read
-from the line buffer, at position 8 x - 1 for luma and 4 x - 1 for chroma.
-That block's own bottom row overwrites the line buffer there before block
-(x, y) reads it, so the corner must be kept. The edge unit writes the corner
-when it reads the line buffer (P 2 for luma, C 4 for chroma), after reading
-the corner that the job itself needs. The value written is the raw line-buffer
+The luma corner of block (x, y) is the last above pixel that block (x - 1, y)
+read from the line buffer, at position 8 x - 1. That block's own bottom row
+overwrites the line buffer there before block (x, y) reads it, so the corner
+must be kept. The edge unit writes the corner at P 2, after reading the
+corner that the job itself needs. The value written is the raw line-buffer
 pixel, before any availability rule.
 
 The right column is written at R 66 (luma) and O 50 (chroma).
@@ -304,7 +360,7 @@ The seven neighbours of a patch are
 
 where row -1 is AboveRow, column -1 is LeftCol, and every other pixel is the
 prediction already made for the same mode. Output k of the patch (k from 0 to
-7, row 2i + k div 4, column 4j + k mod 4) is
+7, row 2i + k div 4, column 4j + k mod 4) is::
 
     pred = Clip1(Round2Signed(sum over t of Taps[m][k][t] * Pt, 4))
 
@@ -366,14 +422,14 @@ integers.
 
 Each job carries four quantizer steps q with reciprocals v (16-bit unsigned
 each): luma DC, luma AC, chroma DC and chroma AC. Position (0, 0) of a block
-uses the DC pair and every other position the AC pair. The level is
+uses the DC pair and every other position the AC pair. The level is::
 
-    level = sign(X) min((|X| v + 2^15) >> 16, 32767)
+    level = sign(X) min((abs(X) v + 2^15) >> 16, 32767)
 
 and the dequantized coefficient, as in the AV1 specification (section 7.12.3,
-dequantization functions), is
+dequantization functions), is::
 
-    dq = sign(level) Clip3(0, 131071 + (level < 0), (|level| q) mod 2^24)
+    dq = sign(level) Clip3(0, 131071 + (level < 0), (abs(level) q) mod 2^24)
 
 that is, the magnitude is reduced modulo 2^24 and the result clipped to
 -131072 to 131071. The reciprocal is the controller's choice, and v = 0
@@ -382,14 +438,14 @@ quantizes every coefficient to 0.
 5.5 Distortion, rate and cost
 -----------------------------
 
-The distortion of a block is measured in the transform domain:
+The distortion of a block is measured in the transform domain::
 
     e = Clip3(-65535, 65535, X - dq)
     D = (sum over the block of e^2) >> 6
 
 The rate table has 128 entries of 8 bits, entry 4w + b in bits [8b + 7 : 8b]
 of table word w (section 6 of the interface specification). The entry for a
-coefficient is 16 ctx + min(|level|, 15), where ctx comes from the position
+coefficient is 16 ctx + min(abs(level), 15), where ctx comes from the position
 (u, v) in the block as listed in the following table.
 
 ==== ======================= ========================
@@ -403,10 +459,10 @@ ctx  Luma 8x8                Chroma 4x4
 
 Luma uses ctx 0 to 3 and chroma ctx 4 to 7. Rates are in eighths of a bit.
 A level of magnitude 15 or more adds an escape of
-8 (2 floor(log2(|level| - 14)) + 1). The block's rate R is the sum over its
+8 (2 floor(log2(abs(level) - 14)) + 1). The block's rate R is the sum over its
 coefficients, at most 31,168, held in 16 bits.
 
-The cost, with λ from the header, is
+The cost, with λ from the header, is::
 
     J = min(D + ((λ R) >> 3), 2^32 - 1).
 
@@ -433,7 +489,7 @@ store): both available gives (sum of eight + 4) >> 3, one available gives
 
 Each plane has an alpha window start s (signed 8-bit, in eighths) and the
 candidates a_i = s + i for i from 0 to K - 1. A candidate outside -16 to 16 is
-not scored. For a scored candidate
+not scored. For a scored candidate::
 
     pred_i(u, v) = Clip1(dc + Round2Signed(a_i AC(u, v), 6))
     SSE_i = sum of (src(u, v) - pred_i(u, v))^2
@@ -485,15 +541,17 @@ following table. Every pipeline unit is clocked by its own gated clock, which
 stops under a stall, so a unit's logic is written as if no stall existed. Only
 SRAM enables see the stall directly.
 
-=============== ===== =====================================================
-Signal          Bits  Meaning
-=============== ===== =====================================================
-cycle           7     Window counter, 0 to 95, registered in u_ctrl
-rst             1     Synchronous core reset, active high
-p_valid..o_valid 1    A job is in stage P, T, R, C or O
-slot            1     Residual slot s of stage P (section 4.3)
-stall           1     Stall copy of the unit's region, for SRAM enables
-=============== ===== =====================================================
+================ ===== =====================================================
+Signal           Bits  Meaning
+================ ===== =====================================================
+cycle            7     Window counter, 0 to 95, registered in u_ctrl
+rst              1     Synchronous core reset, active high
+p_valid, t_valid 1     A job is in stage P or T (stage_valid bits 0 and 1)
+r_valid, c_valid 1     A job is in stage R or C (bits 2 and 3)
+o_valid          1     A job is in stage O (bit 4)
+slot             1     Residual slot s of stage P (section 4.3)
+stall            1     Stall copy of the unit's region, for SRAM enables
+================ ===== =====================================================
 
 6.2 Unit outputs
 ----------------
@@ -569,7 +627,7 @@ of each reset alone are specified in the interface specification (section 5).
 ---------
 
 Output ready and hold merge into one registered stall. The stall register is
-set on the edge after hold is high or a result beat is offered and not taken:
+set on the edge after hold is high or a result beat is offered and not taken::
 
     stall <= hold | (res_valid & ~res_ready)
 

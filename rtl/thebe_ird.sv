@@ -286,6 +286,17 @@ module thebe_ird
     .read_data       (resid_b_read_data)
   );
 
+  // A residual patch is overwritten only after the winner read of that
+  // patch in stage R (macro B at cycle 22 + 2p), or stage R reads the next
+  // job's residuals.
+  always_ff @(posedge clk) begin
+    if (resid_write && !stall[REGION_PRED] && !rst) begin
+      assert (cycle > 7'd22 + {3'd0, resid_write_address[2:0], 1'b0})
+      else $error("residual patch %0d written at cycle %0d, before its winner read",
+                  resid_write_address[2:0], cycle);
+    end
+  end
+
   // Forward path and decisions
   thebe_fwd u_fwd (
     .clk             (gated_clk[REGION_FWD]),

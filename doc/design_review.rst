@@ -1,0 +1,73 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Findings of the plan review and their coverage
+.. ----------------------------------------------------------------------------
+
+=====================
+Design review record
+=====================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work began, by
+readers who had no part in it. Each finding below has a failing case worked
+through the plan, a severity, the change made to the plan (or the reason for
+none), and the testbench run or flow run that covers it. Run names are the
+testbench's ``+test=`` values (tb/thebe_ird_tb.sv) and the run records in
+runs/.
+
+Findings R18 to R21 come from a second review of four changes made during
+implementation (the CfL array's pixel rate, the order rule, the forward
+path's chroma entry and the admission cycle), by a reader who had no part in
+them. The findings are listed in the following table.
+
+==== ============================================ ======== ============================================ ==========================================
+ID   Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ==========================================
+R1   Last luma mode costed after the next         serious  Five stages P, T, R, C, O; luma decision at  workload, stalls; residual-slot assertion
+     predictor overwrote its residual slot                 R 20, winner read at R 21 to 36 ahead of the in the top level
+                                                           predictor's writes from P 27
+R2   First block row below a tile-row boundary    serious  Above-available and left-available bits in   availability
+     cannot tell its above row is unavailable              the header
+R3   Storage in flight about 25,000 flops, cell   serious  Storage table, unit estimates, chain length  First synthesis count (runs/); utilization
+     area and outline 31% low                              and outline re-derived                       check of the placed design
+R4   Four job-buffer slots give 120 to 128 cycles serious  Luma source 4 slots, chroma and header 5     workload, FIGURE block_interval_cycles
+     per block                                             slots, O fields carried
+R5   A new superblock row overwrites a left-      moderate Scoreboard holds a job while an older job in overlap, raster
+     column entry still in use                             P to C uses the entry from another
+                                                           superblock row
+R6   A resent job after a core reset reads its    moderate Controller restarts at a tile start          reset
+     own bottom row
+R7   APB table write during core reset hangs or   moderate Core reset synchronized into pclk; PSLVERR;  apb
+     completes despite PSLVERR                             write enable from the released reset
+R8   Table write under hold deadlocks             moderate Table write path outside the stall           apb
+R9   Both alphas 0 cannot be coded as CfL;        moderate DC_PRED for both zero; candidates outside    alpha
+     windows beyond ±16                                    -16 to 16 not scored
+R10  Kit macro models lose read data under a      moderate Own macro models; read data held until the   stalls; gate-level runs
+     stall                                                 next read
+R11  Whole-run average interval includes bubble   moderate Unstalled steady-state interval              workload
+     windows
+R12  Seven macros with 10 um halos need 277 um of moderate 3 um halos, 12 um channels                   Floorplan run; floorplan check
+     edge
+R13  Output budget depends on where stream        moderate Budgets from the mean clock arrival; stream  Sign-off clocks and port budgets
+     registers are clocked                                 registers within 30 ps of the mean
+R14  A beat transfers on the edge where reset     minor    The beat is dropped; reset overrides the     reset
+     takes hold                                            stall and opens every clock gate
+R15  res_ready waiting for input progress         minor    Interface rule: res_ready never waits for    None: stated in the interface
+     deadlocks                                             input progress                               specification, section 1
+R16  Stage budget is 690 ps of logic, not 760     minor    Timing plan uses 690 ps                      Placed timing at SS (runs/)
+R17  The K rule returns K = 4 with the re-derived moderate None: the rule is the requirement; the size  First synthesis count and the choice of K
+     storage                                               is corrected in the documents if K = 4       (runs/)
+                                                           misses
+R18  At one 4-pixel row a cycle an alpha-unit     moderate One pixel a cycle for each alpha unit; the   First synthesis count (runs/); alpha,
+     pair synthesized to 6,700 cells, not 2,100            survivor is still ready by C 60 at K = 12,   workload
+                                                           and the broadcast carries 35 bits, not 140
+R19  A column-first order over nine rows reads a  moderate Accepted orders never interleave two block   overlap, raster; unit bench of the edge
+     left-column entry after row y + 8 overwrote           rows with equal indices modulo 8             unit
+     it; the same-entry rule cannot see it
+R20  Chroma rows entering the forward path at T 0 moderate Entry cycles stated (luma at even cycles 4 t o  workload, alpha, extreme r
+     and 2 could meet the next job's luma rows             82, chroma at 84 to 94, 0 and 2); no registe
+                                                           may be added on the residual read path
+R21  blk_ready taken from the stall register      minor    blk_ready loaded from the stall register's   stalls, workload
+     would be high in the first stalled cycle              inputs and the 14th beat's handshake
+==== ============================================ ======== ============================================ ==========================================
