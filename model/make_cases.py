@@ -187,19 +187,20 @@ def all_cases(alpha_count):
     cases.append(build_case("workload", conforming_order(3, 1), Picture(11),
                             typical_header(), table, alpha_count))
 
-    # Tile row starting at block row 4 of the first superblock row
+    # Last superblock of the tile column, with a tile row starting at block
+    # row 4; the first column is sent as a tile column edge
     def availability_header(index, x, y):
         header = steps(180, 200, 160, 190)
-        header.update({"above": y not in (0, 4), "left": x != 0,
+        header.update({"above": y not in (0, 4), "left": x != 312,
                        "alpha_cb": -6, "alpha_cr": -2, "lambda": 450})
         return header
-    cases.append(build_case("availability", conforming_order(1, 2), Picture(12),
+    cases.append(build_case("availability", conforming_order(1, 2, x0=312), Picture(12),
                             availability_header, rate_table(2), alpha_count))
 
-    cases.append(build_case("raster", raster_order(16, 4), Picture(13),
-                            typical_header(), table, alpha_count))
-    cases.append(build_case("overlap", wavefront_order(8, 16), Picture(14),
-                            typical_header(), table, alpha_count))
+    cases.append(build_case("raster", raster_order(16, 4, x0=100, y0=520), Picture(13),
+                            typical_header(x0=100, tile_row_start=520), table, alpha_count))
+    cases.append(build_case("overlap", wavefront_order(8, 16, x0=200, y0=64), Picture(14),
+                            typical_header(x0=200, tile_row_start=64), table, alpha_count))
 
     reset_order = conforming_order(1, 1)[:24] + conforming_order(1, 1)[:24]
     cases.append(build_case("reset", reset_order, Picture(15), typical_header(),

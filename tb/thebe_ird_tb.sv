@@ -852,13 +852,15 @@ module thebe_ird_tb;
   endtask
 
   // Accesses while the core reset is applied: STATUS shows it, and table
-  // reads and writes end with PSLVERR.
+  // reads and writes end with PSLVERR. The write comes last, so that its
+  // address and data are what the APB side holds when the reset ends, and
+  // the word must still be old afterwards.
   task automatic accesses_in_reset(input int word);
     repeat (4)
       @(posedge pclk);
     wait_status(1, 1'b1, 4, "core reset applied");
-    expect_error(1'b1, 12'(4 * word), "table write during core reset");
     expect_error(1'b0, 12'(4 * word), "table read during core reset");
+    expect_error(1'b1, 12'(4 * word), "table write during core reset");
   endtask
 
   // The job sequence before the restart index is cut off by a core reset,
