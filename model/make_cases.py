@@ -197,10 +197,10 @@ def all_cases(alpha_count):
     cases.append(build_case("availability", conforming_order(1, 2, x0=312), Picture(12),
                             availability_header, rate_table(2), alpha_count))
 
-    cases.append(build_case("raster", raster_order(16, 4, x0=100, y0=520), Picture(13),
-                            typical_header(x0=100, tile_row_start=520), table, alpha_count))
-    cases.append(build_case("overlap", wavefront_order(8, 16, x0=200, y0=64), Picture(14),
-                            typical_header(x0=200, tile_row_start=64), table, alpha_count))
+    cases.append(build_case("raster", raster_order(16, 4, x0=56, y0=520), Picture(13),
+                            typical_header(x0=56, tile_row_start=520), table, alpha_count))
+    cases.append(build_case("overlap", wavefront_order(8, 16, x0=124, y0=64), Picture(14),
+                            typical_header(x0=124, tile_row_start=64), table, alpha_count))
 
     reset_order = conforming_order(1, 1)[:24] + conforming_order(1, 1)[:24]
     cases.append(build_case("reset", reset_order, Picture(15), typical_header(),
