@@ -21,6 +21,7 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
 # Cells
 # DFFHQx4 is barred because it has no scan twin, and every flop is swapped for SDFH in the layout.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+unset_dont_use ICGx1_ASAP7_75t_R
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Registers
@@ -44,8 +45,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-# Build
-synthesize
+# Inferred gates take the place of enable multiplexers. Their test enable is
+# left tied low here and moved to test_mode in the layout's floorplan step.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
+# Build, with the stages and hints of the equivalence check
+synthesize -stages $out/stages
+write_hints $out/hints
 report_results
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt

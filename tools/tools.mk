@@ -17,6 +17,12 @@ SYNTH_RUN        = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 ROUTER_EXE      := /usr/local/bin/laypnr
 ROUTER_THREADS  := 8
 
+# The tree builder's skew bound and the routed repair are laypnr's own, so
+# they reach the flow from here. The bound keeps the stream registers near
+# the mean clock arrival, from which the port budgets count.
+export CTS_ARGS              := -repair_clock_nets -max_skew 40
+export POST_DETAIL_ROUTE_TCL := tools/route_repair.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
@@ -25,3 +31,4 @@ SIM_TOOL        := poppy
 SIM_RUN          = $(SIM_TOOL) sim
 EQUIV_TOOL      := eqcheck
 EQUIV_RUN        = $(EQUIV_TOOL) --config
+EQUIV_CHECK     := tools/equiv.sh
