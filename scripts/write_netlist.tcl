@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------------
+# write_netlist.tcl  Netlist written from a placed database
+# ----------------------------------------------------------------------------
+
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)
