@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  Lane build from RTL to placed layout
+# Makefile  Lane build from RTL to GDS
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -18,7 +18,7 @@ RTL         := rtl/thebe_pkg.sv $(filter-out rtl/thebe_pkg.sv,$(sort $(wildcard 
 FLOORPLAN_FILES := flow/config.mk flow/pin_order.txt flow/outline.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_FILES     := flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/cells.tcl \
-                   flow/placed_views.tcl
+                   flow/placed_views.tcl flow/rc.tcl
 
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) \
@@ -84,6 +84,68 @@ $(RESULTS)/3_place.def: $(STAMPS)/place.hash $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place do-3_6_place_repair_timing
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+CTS_FILES   := flow/config.mk flow/rc.tcl flow/clock_pre.tcl flow/clock_post.tcl
+
+STAMP_INPUTS_cts   = $(STAMPS)/place.hash $(CTS_FILES) tools/tools.mk
+STAMP_INPUTS_grt   = $(STAMPS)/cts.hash flow/global_route_pre.tcl flow/global_route_post.tcl
+STAMP_INPUTS_route = $(STAMPS)/grt.hash tools/route_repair.tcl
+STAMP_INPUTS_final = $(STAMPS)/route.hash
+
+$(STAMPS)/cts.hash: $(STAMP_INPUTS_cts)
+$(STAMPS)/grt.hash: $(STAMP_INPUTS_grt)
+$(STAMPS)/route.hash: $(STAMP_INPUTS_route)
+$(STAMPS)/final.hash: $(STAMP_INPUTS_final)
+
+.PHONY: cts global_route route final picture
+
+cts: $(RESULTS)/4_cts.odb
+
+# The flow's clock tree step reads 3_place.odb, which it copies from before
+# the timing repair, so the repaired database takes its place.
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash $(RESULTS)/3_place.def
+	$(ORFS) clean_cts clean_route clean_finish
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+global_route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash $(RESULTS)/4_cts.odb
+	$(ORFS) clean_route clean_finish
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash $(RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) do-finish do-gds
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+PICTURE_EXE := openroad
+
+picture: runs/img/place.png
+
+# The picture is drawn without a display, and reduced to a few colours to
+# keep the file small.
+runs/img/place.png: $(RESULTS)/3_place.def flow/picture.tcl
+	mkdir -p $(@D) $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) OPENROAD_EXE=$(PICTURE_EXE) NUM_CORES=1 \
+	  run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(BUILD)/picture/place.png
+	convert $(BUILD)/picture/place.png -colors 32 $@
+
+# ----------------------------------------------------------------------------
 # Early sign-off on the placed layout, and the floorplan check
 # ----------------------------------------------------------------------------
 
@@ -108,3 +170,229 @@ rebuild:
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Verification: test cases, testbench, placed checks and equivalence
+# ----------------------------------------------------------------------------
+
+PYTHON          ?= python3
+VERILATOR       ?= verilator
+BENCH_DIR       := build/bench
+BENCH_TOP       := thebe_ird_tb
+BENCH_THREADS   := 4
+BENCH_SOURCES   := rtl/thebe_pkg.sv $(filter-out rtl/thebe_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                   $(sort $(wildcard models/*.sv)) tb/thebe_ird_tb.sv
+CHECK_DIR       := build/check
+EQUIV_DIR       := build/equiv
+CI_DIR          := build/ci
+PLACED_DEF      := $(RESULTS)/3_place.def
+
+.PHONY: model bench check_placed equiv ci ci_step ci_function ci_early
+
+model:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+# Testbench
+$(BENCH_DIR)/$(BENCH_TOP): $(BENCH_SOURCES)
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal --top-module $(BENCH_TOP) \
+	  -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
+	cp $(BENCH_DIR)/obj/$(BENCH_TOP) $@
+
+# Every run of design.json at the core clock's period, each with its own log.
+# Lines that begin with "- " are the simulator's own, printed after $finish.
+bench: $(BENCH_DIR)/$(BENCH_TOP)
+	$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' \
+	  > $(BENCH_DIR)/runs.txt
+	$(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' \
+	  > $(BENCH_DIR)/period.txt
+	@test -s $(BENCH_DIR)/runs.txt
+	@period=$$(cat $(BENCH_DIR)/period.txt); failed=0; \
+	while read -r run; do \
+	  log=$(BENCH_DIR)/$$(echo "$$run" | tr -d + | tr ' ' ,).log; \
+	  if ./$(BENCH_DIR)/$(BENCH_TOP) $$run +period_ns=$$period +verilator+quiet < /dev/null > $$log 2>&1 \
+	     && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    echo "FAIL  $$run  ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$failed -eq 0
+
+# Placed layout in each mode: constraints that match nothing, unconstrained
+# endpoints, macro placement and supply connections
+MACROS          := fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+KIT             := $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS      := $(KIT)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+CHECK_LIBS      := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                     $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+                   $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+CHECK_SDC_func  := $(SYNTH_DIR)/$(DESIGN).sdc
+CHECK_SDC_shift := constraints/shift.sdc
+
+check_placed: $(PLACED_DEF)
+	mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  test $$mode = func && sdc=$(CHECK_SDC_func) || sdc=$(CHECK_SDC_shift); \
+	  CHECK_LEFS="$(strip $(CHECK_LEFS))" CHECK_LIBS="$(strip $(CHECK_LIBS))" CHECK_DEF=$(PLACED_DEF) \
+	    CHECK_SDC=$$sdc $(ROUTER_EXE) -exit -threads 1 scripts/check_placed.tcl > $(CHECK_DIR)/$$mode.log 2>&1 \
+	    || failed=1; \
+	  grep -E "^(FAULT|placed check|ERROR|Error)" $(CHECK_DIR)/$$mode.log; \
+	done; \
+	test $$failed -eq 0
+
+# Placed netlist against the RTL
+equiv: $(PLACED_DEF)
+	$(EQUIV_CHECK) $(DESIGN) $(PLACED_DEF) $(SYNTH_DIR)/hints $(EQUIV_DIR) $(RTL)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The functional sign-off runs beside the flow, and the checks of the placed
+# layout beside each other. These take the layout as it stands (make -o), so
+# that no check starts the flow again or rewrites its stamps in parallel.
+CI_LAYOUT_STEPS := check_placed equiv ci_early check_floorplan
+CI_CORES        := 6
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)/steps
+	@$(MAKE) --no-print-directory ci_step STEP=ci_function & \
+	if $(MAKE) --no-print-directory ci_step STEP=place; then \
+	  for step in $(CI_LAYOUT_STEPS); do \
+	    $(MAKE) --no-print-directory ci_step STEP=$$step KEEP=$(PLACED_DEF) & \
+	  done; \
+	else \
+	  for step in $(CI_LAYOUT_STEPS); do \
+	    echo "FAIL  $$step  not run, the flow failed" | tee $(CI_DIR)/steps/$$step; \
+	  done; \
+	fi; \
+	wait
+	@passed=$$(cat $(CI_DIR)/steps/* | grep -c '^PASS'); failed=$$(cat $(CI_DIR)/steps/* | grep -c '^FAIL'); \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	test $$failed -eq 0 -a $$passed -eq $(words ci_function place $(CI_LAYOUT_STEPS))
+
+# One step with its own log, and KEEP taken as it stands
+ci_step:
+	@mkdir -p $(CI_DIR)/steps
+	@echo "start $(STEP)"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(addprefix -o ,$(KEEP)) $(STEP) > $(CI_DIR)/$(STEP).log 2>&1; then \
+	  result=PASS; \
+	else \
+	  result=FAIL; \
+	  tail -20 $(CI_DIR)/$(STEP).log | sed "s/^/$(STEP): /"; \
+	fi; \
+	echo "$$result  $(STEP)  $$(($$(date +%s) - start)) s" | tee $(CI_DIR)/steps/$(STEP); \
+	test $$result = PASS
+
+ci_function:
+	signoff run $(SIGNOFF) -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+
+ci_early: $(PLACED_DEF)
+	signoff run $(SIGNOFF) -j $(CI_CORES) --early $(PLACED_DEF) --out $(CI_DIR)/early
+
+# ----------------------------------------------------------------------------
+# Project checks: reset from X, scan shift and SLVT share
+# ----------------------------------------------------------------------------
+
+include tools/checks.mk
+
+PYTHON          ?= python3
+VERILATOR       ?= verilator
+YOSYS           ?= yosys
+CHECKS_DIR      := build/checks
+CELL_VERILOG    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_LIBERTY    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_MODELS    := models/fakeram_256x64.sv models/fakeram7_64x256.sv models/fakeregfile_128x64.sv
+KIT_SOURCES     := $(sort $(wildcard $(CELL_VERILOG)/asap7sc7p5t_*_RVT_*.v)) $(CELL_VERILOG)/empty.v
+KIT_MODELS      := $(KIT_SOURCES) $(foreach vt,L SL,\
+                   $(patsubst $(CELL_VERILOG)/%.v,$(CHECKS_DIR)/cells/%_$(vt).v,$(KIT_SOURCES)))
+LIBERTY_MODELS  := $(CHECKS_DIR)/cells/liberty.v
+
+XCHECK_TB       := tb/thebe_ird_xcheck_tb.sv
+XCHECK_NETLIST  ?= $(SYNTH_DIR)/$(DESIGN).v
+
+SCAN_DIR        := $(CHECKS_DIR)/scan
+SCAN_DATABASE   ?= $(RESULTS)/3_6_place_repair_timing.odb
+SCAN_REPORT     ?= $(REPORTS)/scan_chains.txt
+SCAN_TOP        := thebe_ird_scan_tb
+SCAN_SOURCES     = tb/$(SCAN_TOP).sv $(SCAN_DIR)/$(DESIGN).v $(LIBERTY_MODELS) \
+                   models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS)
+
+SLVT_LAYOUT     ?= $(RESULTS)/3_place.def
+SLVT_MAX_SHARE  := 0.35
+
+.PHONY: xcheck xcheck_netlist scan_sim slvt checks_bad
+
+# Kit cell models carry RVT names alone, so LVT and SLVT copies are made
+$(CHECKS_DIR)/cells/%_L.v: $(CELL_VERILOG)/%.v
+	mkdir -p $(@D)
+	sed -E 's/(_ASAP7_75t_)R\b/\1L/g' $< > $@
+
+$(CHECKS_DIR)/cells/%_SL.v: $(CELL_VERILOG)/%.v
+	mkdir -p $(@D)
+	sed -E 's/(_ASAP7_75t_)R\b/\1SL/g' $< > $@
+
+# Two-state models from Liberty, for Verilator, which takes no primitives
+$(LIBERTY_MODELS): scripts/cell_models.tcl
+	mkdir -p $(@D)
+	LIBRARY_DIR=$(CELL_LIBERTY) CELL_MODELS=$@ $(YOSYS) -q -c scripts/cell_models.tcl \
+	  > $(@D)/liberty.log 2>&1 || (tail -5 $(@D)/liberty.log; rm -f $@; exit 1)
+
+# Four-state reset check
+xcheck:
+	$(XCHECK_RUN) $(CHECKS_DIR)/xcheck/rtl.log $(XCHECK_TB) $(RTL) $(sort $(wildcard models/*.sv))
+
+xcheck_netlist: $(XCHECK_NETLIST) $(KIT_MODELS)
+	$(XCHECK_RUN) --netlist $(CHECKS_DIR)/xcheck/netlist.log $(XCHECK_TB) $(XCHECK_NETLIST) \
+	  $(KIT_MODELS) $(MACRO_MODELS)
+
+# Scan shift through every chain of the stitched netlist
+$(SCAN_DIR)/$(DESIGN).v: $(RESULTS)/3_place.def scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	DATABASE=$(SCAN_DATABASE) NETLIST=$@ $(NETLIST_WRITE) scripts/write_netlist.tcl \
+	  > $(@D)/write.log 2>&1 || (tail -5 $(@D)/write.log; rm -f $@; exit 1)
+
+$(SCAN_DIR)/chains.txt: $(SCAN_DIR)/$(DESIGN).v $(SCAN_REPORT) scripts/scan_chains.py
+	rm -f $@
+	$(PYTHON) scripts/scan_chains.py $< --report $(SCAN_REPORT) --plusargs $@
+
+$(SCAN_DIR)/sim/$(SCAN_TOP): $(SCAN_SOURCES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	  --x-assign unique --top-module $(SCAN_TOP) -Mdir $(@D) -o $(SCAN_TOP) -CFLAGS -O1 \
+	  $(SCAN_SOURCES) > $(SCAN_DIR)/build.log 2>&1 || (tail -20 $(SCAN_DIR)/build.log; exit 1)
+
+scan_sim: $(SCAN_DIR)/chains.txt $(SCAN_DIR)/sim/$(SCAN_TOP)
+	@$(SCAN_DIR)/sim/$(SCAN_TOP) +verilator+rand+reset+2 $$(cat $<) > $(SCAN_DIR)/run.log 2>&1; \
+	status=$$?; grep -E "^(chain|SCAN)" $(SCAN_DIR)/run.log; \
+	test $$status -eq 0 && grep -q "^SCAN PASS" $(SCAN_DIR)/run.log
+
+# SLVT share of the placed cells
+slvt: $(SLVT_LAYOUT)
+	$(PYTHON) scripts/vt_share.py $(SLVT_LAYOUT) --max-share $(SLVT_MAX_SHARE)
+
+# Each check once on a bad input, where it must fail with its own verdict
+checks_bad: $(SCAN_DIR)/$(DESIGN).v
+	rm -rf $(CHECKS_DIR)/bad
+	mkdir -p $(CHECKS_DIR)/bad
+	cp -r rtl $(CHECKS_DIR)/bad/
+	patch -s -d $(CHECKS_DIR)/bad -p1 < tests/cases/xcheck_no_reset.patch
+	! $(XCHECK_RUN) $(CHECKS_DIR)/bad/xcheck.log $(XCHECK_TB) $(addprefix $(CHECKS_DIR)/bad/,$(RTL)) \
+	  $(sort $(wildcard models/*.sv))
+	grep -q "XCHECK FAIL" $(CHECKS_DIR)/bad/xcheck.log
+	$(PYTHON) tests/cases/scan_swap.py $< $(CHECKS_DIR)/bad/scan_swapped.v
+	! $(PYTHON) scripts/scan_chains.py $(CHECKS_DIR)/bad/scan_swapped.v --report $(SCAN_REPORT) \
+	  > $(CHECKS_DIR)/bad/scan.log
+	grep -E "^error|SCAN TRACE FAIL" $(CHECKS_DIR)/bad/scan.log
+	! $(PYTHON) scripts/vt_share.py tests/cases/slvt_over.def --max-share $(SLVT_MAX_SHARE) \
+	  > $(CHECKS_DIR)/bad/slvt.log
+	grep "SLVT SHARE FAIL" $(CHECKS_DIR)/bad/slvt.log

@@ -81,6 +81,18 @@ set_output_delay {*}$apb_edge  -max 2000 $apb_outputs
 set_output_delay {*}$apb_edge  -min 0    $apb_outputs
 
 # ----------------------------------------------------------------------------
+# Crossings from pclk to clk
+# ----------------------------------------------------------------------------
+
+# In shift every flop takes its scan input, so the functional crossings from
+# the APB registers into the rate table and the request synchronizer carry
+# nothing, and the pclk tree, shorter than the clk tree, would fail their
+# hold by up to 240 ps. The one scan hop from pclk to clk flops leaves a
+# lockup latch that opens on the falling pclk edge, half a period before the
+# capturing edge.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 

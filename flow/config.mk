@@ -69,3 +69,36 @@ export SCAN_CHAINS         = 8
 export PRE_RESIZE_TCL      = flow/scan_enable.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = flow/cells.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/placed_views.tcl
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+export LAYER_PARASITICS_FILE = flow/rc.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Repair runs in the hook, once the constraints have been read again against
+# the built tree. The flow clears SDC_FILE by then, so the path goes under a
+# name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL         = flow/clock_pre.tcl
+export POST_CTS_TCL        = flow/clock_post.tcl
+export LANE_SDC_FILE       = $(SDC_FILE)
+
+# The tree's skew bound and the repair after detailed routing are options
+# of the layout tool, set in tools/.
+
+# Hold margins in ps: every endpoint, and the macro inputs (uncertainty of
+# 8 ps and 20 ps more).
+export HOLD_SLACK_MARGIN   = 10
+export MACRO_HOLD_UNCERTAINTY = 28
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl

@@ -192,3 +192,7 @@ while {$removed} {
   }
 }
 puts "Scan stitch: $total flops in $chains chains, $lockups lockup latches"
+
+# The lockup latches and scan-output buffers made here join the supply nets
+# like every other cell.
+global_connect

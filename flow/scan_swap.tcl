@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# scan_swap.tcl  Flops replaced by SDFH scan flops
+# scan_swap.tcl  Scan flops swapped in, clock gates opened in test
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -76,6 +76,51 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low. Each one is
+# moved to test_mode, so that scan shift clocks every flop.
+set test_mode [[$block findBTerm test_mode] getNet]
+set opened 0
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq $test_mode} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    dict set old_nets [$net getName] $net
+  }
+  $pin disconnect
+  $pin connect $test_mode
+  incr opened
+}
+
+# Tie cells left without a load go with their nets.
+dict for {name net} $old_nets {
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $loads] || [llength [$net getBTerms]]} {
+    continue
+  }
+  if {[lsearch -not -glob [lmap inst $drivers {[$inst getMaster] getName}] TIE*] >= 0} {
+    continue
+  }
+  foreach inst $drivers {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+
+# ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
 
@@ -85,4 +130,4 @@ foreach entry [lsort -index 0 $excluded] {
   puts $out [join $entry "\t"]
 }
 close $out
-puts "Scan swap: $swapped flops to SDFH, [llength $excluded] left out"
+puts "Scan swap: $swapped flops to SDFH, [llength $excluded] left out, $opened clock gates on test_mode"

@@ -7,7 +7,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/thebe_ird.v"
-def   = "build/flow/results/asap7/thebe_ird/base/3_place.def"
+def   = "build/flow/results/asap7/thebe_ird/base/6_final.def"
+gds   = "build/flow/results/asap7/thebe_ird/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
