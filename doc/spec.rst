@@ -647,3 +647,84 @@ placement. The SDFH flop has only an inverted output, so chains invert. A chain
 crosses between clk and pclk flops only through a lockup latch. Reset and
 crossing synchronizer stages are excluded from the chains. In shift mode
 (``scan_en`` and ``test_mode`` high) every clock gate passes its clock.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 2:1 rectangle at 54% starting utilization. The cells of the
+synthesized netlist, with every flop costed as its SDFH scan twin, and the
+seven macros (4,927 um2) come to 24,867 um2, so the core is 46,050 um2,
+303.48 x 151.74 um, inside a die of 307.80 x 156.06 um (run 03). Taps, scan
+stitching, the clock tree and repair bring the final utilization to 60%.
+
+8.2 Macros and pins
+-------------------
+
+Data flows from the south edge through the predictor, the residual buffers
+and the forward path, and back through the reconstruction to the line
+buffers and out to the south edge again. The macros stand along the north
+edge in data-flow order from west to east, as listed in the following table.
+Their pins are on one vertical edge in M4, so neighbours face each other in
+pairs (MY and R0) across 12 um access channels, with 3 um halos.
+
+======== ================== ============= =========== ====================
+Order    Instance           Macro         Orientation West edge (um)
+======== ================== ============= =========== ====================
+1        u_edge.u_line_y0   256x64        MY          65.5
+2        u_edge.u_line_y1   256x64        R0          94.2
+3        u_edge.u_line_cb   256x64        MY          116.9
+4        u_edge.u_line_cr   256x64        R0          145.6
+5        u_resid_a          128x64 1R1W   MY          168.4
+6        u_resid_b          128x64 1R1W   R0          188.7
+7        u_edge.u_sub       64x256        R0          209.1
+======== ================== ============= =========== ====================
+
+The row is 176.9 um long and is centred on the north edge. The 260 stream
+pins are on the south edge in the controller's order (interface
+specification, section 2), and APB, hold, clocks, resets and scan on the
+west edge, with clk at its middle.
+
+8.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the cells and the
+macros, and a mesh of M8 and M9 over the whole block. Signals route on M1 to
+M7. For the IR analysis the chip feeds each rail at microbumps on a 50 um
+pitch, and the static drop must stay within 3% a rail.
+
+9 Clocks and timing plan
+========================
+
+At SS, 0.63 V and 100 C the 909 ps period loses 27 ps of setup uncertainty,
+5% of the path delay to derates, and about 120 ps of scan-flop overhead, which
+leaves about 690 ps of logic and wire a stage. Every unit is pipelined to that
+budget, and long paths are fixed in the RTL with the unused cycles of each
+stage's window.
+
+The clock enters at the middle of the west edge and runs in a buffered trunk
+along the long axis, with clock wires estimated on M5. The pipeline registers
+sit behind 4,255 clock gates (seven instantiated for the regions of section
+7.3, the rest inferred from register enables), each with its test enable on
+test_mode. The macros' clock pins join the free-running tree after it is
+built, at the mean arrival. Port budgets count from the mean clock arrival,
+so the tree keeps the stream registers within 30 ps of it at every corner.
+The binding structures and their measured margins are listed in the
+following table (run 04, sign-off timing at SS).
+
+=================== ================================================ ==========
+Structure           Plan                                             Margin
+=================== ================================================ ==========
+Stall               hold (450 ps input delay) and res_ready meet at  +91 ps at
+                    the south-west; the stall copies drive their     the gates
+                    regions' clock-gate and SRAM enables
+Patch loop          Sum in two cycles, round, clip and residual in   met
+                    one, write-back in the fourth
+CfL broadcast       Registered at the array's entry and per column   met
+Inverse DCT         One butterfly rank per stage                     +7.9 ps
+                                                                     (flow)
+Ports               First and last stream flops beside their pins    10.3 ps of
+                                                                     skew
+=================== ================================================ ==========

@@ -85,3 +85,33 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches carry a scan chain from its pclk flops to its clk flops"
+
+# ----------------------------------------------------------------------------
+# Power and static IR drop
+# ----------------------------------------------------------------------------
+
+# The chip feeds each rail at microbumps on a 50 um pitch, the VSS bumps
+# offset by 25 um in both directions. Each feed point is the bump's nearest
+# M9 strap of its rail (VDD at 9.56 + 10.8 k um, VSS at 4.16 + 10.8 k um).
+[power]
+sources.VDD = [
+  ["M9", 20.36, 25.0], ["M9", 20.36, 75.0], ["M9", 20.36, 125.0],
+  ["M9", 74.36, 25.0], ["M9", 74.36, 75.0], ["M9", 74.36, 125.0],
+  ["M9", 128.36, 25.0], ["M9", 128.36, 75.0], ["M9", 128.36, 125.0],
+  ["M9", 171.56, 25.0], ["M9", 171.56, 75.0], ["M9", 171.56, 125.0],
+  ["M9", 225.56, 25.0], ["M9", 225.56, 75.0], ["M9", 225.56, 125.0],
+  ["M9", 279.56, 25.0], ["M9", 279.56, 75.0], ["M9", 279.56, 125.0],
+]
+sources.VSS = [
+  ["M9", 47.36, 50.0], ["M9", 47.36, 100.0], ["M9", 47.36, 150.0],
+  ["M9", 101.36, 50.0], ["M9", 101.36, 100.0], ["M9", 101.36, 150.0],
+  ["M9", 155.36, 50.0], ["M9", 155.36, 100.0], ["M9", 155.36, 150.0],
+  ["M9", 198.56, 50.0], ["M9", 198.56, 100.0], ["M9", 198.56, 150.0],
+  ["M9", 252.56, 50.0], ["M9", 252.56, 100.0], ["M9", 252.56, 150.0],
+  ["M9", 295.76, 50.0], ["M9", 295.76, 100.0], ["M9", 295.76, 150.0],
+]

@@ -1,0 +1,32 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of the lane's implementation runs
+.. ----------------------------------------------------------------------------
+
+=========
+Runs
+=========
+
+1 Table
+=======
+
+Each run that decided something is listed in the following table, with the
+last stage it reached. Setup and hold slack are at the slow corner (SS,
+0.63 V, 100 C) in the functional mode, with 5% derates and the
+specification's uncertainties; before the clock tree they are taken with
+ideal clocks. Area is the standard-cell area, without macros. A dash marks a
+figure that the run did not produce. Each run has a record in this folder.
+
+==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
+Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Area (um2) Decided
+==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
+01   a5c0010  Placement        +18.4      0         +2.2      -        -     23,715     K = 4, one CfL pixel a cycle
+02   a5c0010  Placement        +23        0         +1.5      -        -     19,521     u_out takes res_ready as a select
+03   daeeda6  Placement        +15.7      0         +1.5      0        -     17,459     Inferred clock gates kept
+04   feb7bc8  GDS              +12.7      0         +1.2      0        0     22,856     Shift crossings, scan supplies,
+                                                                                        scan input buffers
+05   fcd97c5  Mutants          -          -         -         -        -     -          Cases across the tile column
+==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
+
+Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
+scripts of feb7bc8 without its three fixes. The figures of run 04 are
+sign-off's (``--only slack,electrical``); the others are the flow's.
