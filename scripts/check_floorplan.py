@@ -166,7 +166,7 @@ def read_pin_order(path):
 
 def read_netlist_cells(path):
     cells = {}
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(")
     with open(path) as handle:
         for line in handle:
             match = pattern.match(line)
