@@ -154,8 +154,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # The scan outputs share the net of the tie that held them low, so each
   # port moves to a net of its own, driven by a buffer from the last flop.
   set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
   set port_net [odb::dbNet_create $block scan_out_$chain]
   $port connect $port_net
+
+  # The tie net keeps other constant loads, and a netlist written from the
+  # layout would read its old name as the port itself, with two drivers.
+  if {$tie_net ne "NULL" && [string match "scan_out*" [$tie_net getName]]} {
+    $tie_net rename scan_tie_$chain
+  }
   set buffer [new_cell BUFx2_ASAP7_75t_R scan_out_buffer_$chain $x $y]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net

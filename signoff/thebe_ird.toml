@@ -91,6 +91,47 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches carry a scan chain from its pclk flops to its clk flops"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the APB slave starts a transfer in its setup phase and answers in the access phase, so PENABLE carries nothing it needs"
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and pclk, and the asynchronous resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.table_request", "u_in.busy", "u_rate.table_acknowledge"]
+reason = "four-phase table handshake and the busy status bit, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.table_write_data", "u_apb.table_address", "u_apb.table_write"]
+to     = ["u_rate.words", "u_rate.table_read_data"]
+reason = "held in APB registers while the request is up; the core writes or reads the table only on the rise of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rate.table_read_data"]
+to     = ["u_apb.apb_prdata"]
+reason = "held in core registers while the acknowledge is up; the APB side takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb.u_preset_sync.release_stage", "u_apb.u_preset_sync.rst_n_sync"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb.u_core_reset_sync.release_stage", "u_apb.u_core_reset_sync.rst_n_sync",
+          "u_ctrl.u_reset_sync.release_stage", "u_ctrl.u_reset_sync.rst_n_sync"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronizers in clk and in pclk"
+
 # ----------------------------------------------------------------------------
 # Power and static IR drop
 # ----------------------------------------------------------------------------
