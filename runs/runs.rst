@@ -25,8 +25,11 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
 04   feb7bc8  GDS              +12.7      0         +1.2      0        0     22,856     Shift crossings, scan supplies,
                                                                                         scan input buffers
 05   fcd97c5  Mutants          -          -         -         -        -     -          Cases across the tile column
+06   feb7bc8  GDS, sign-off    -4.7       -7.7      -         0        0     22,925     Scan tie net renamed; crossings
+                                                                                        listed
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
 scripts of feb7bc8 without its three fixes. The figures of run 04 are
-sign-off's (``--only slack,electrical``); the others are the flow's.
+sign-off's (``--only slack,electrical``); the others are the flow's. Run 06
+is the flow's extraction, and its sign-off run is recorded in part.
