@@ -22,9 +22,10 @@ Router DRC markers             0
 SLVT share                     10.6% of cells
 ============================== ==========================================
 
-The sign-off groups that finished before this record was written are
-listed in the following table; the others were still running and are not
-recorded.
+The sign-off groups that finished before this record was written, 66
+minutes into the run, are listed in the following table. The static IR drop
+was then running, and routing, DRC, gate-level simulation, clocks and the
+constraint checks had not reported; none of them is recorded here.
 
 =========== ======= =====================================================
 Check       Result  Lines of the report
@@ -42,6 +43,12 @@ coverage    pass    3 of 3 items
 slack       fail    41 of 42 items; setup/func/SS: -0.001127 ns,
                     scan_in[6] to u_apb.table_write_data[1]$_DFFE_PP_/SI;
                     2 of 69413 endpoints miss; hold passes in both modes
+bench       pass    15 of 15 items
+power       pass    4 of 4 items, with the workload's activity (an estimate:
+                    the macros' power is the configuration's figures)
+rtl         fail    1 of 857 macro inputs differ from the RTL
+                    (wd_in[255]); 1,805 of 32,331 registers' next states
+                    undecided, with differences downstream of it
 structure   fail    unread_input: apb_penable; drivers: scan_out[0]
 crossings   fail    7401 crossings with no [[crossing]] entry
 equiv       fail    1 of 857 macro inputs differ from the synthesised
