@@ -19,7 +19,9 @@ runs/.
 Findings R18 to R21 come from a second review of four changes made during
 implementation (the CfL array's pixel rate, the order rule, the forward
 path's chroma entry and the admission cycle), by a reader who had no part in
-them. The findings are listed in the following table.
+them. Finding R22 comes from a later reading of the plan against the
+requirements, which raised R19 once more. The findings are listed in the
+following table.
 
 ==== ============================================ ======== ============================================ ==========================================
 ID   Failing case                                 Severity Fix                                          Covered by
@@ -63,11 +65,16 @@ R18  At one 4-pixel row a cycle an alpha-unit     moderate One pixel a cycle for
      pair synthesized to 6,700 cells, not 2,100            survivor is still ready by C 60 at K = 12,   workload
                                                            and the broadcast carries 35 bits, not 140
 R19  A column-first order over nine rows reads a  moderate Accepted orders never interleave two block   overlap, raster; unit bench of the edge
-     left-column entry after row y + 8 overwrote           rows with equal indices modulo 8             unit
-     it; the same-entry rule cannot see it
-R20  Chroma rows entering the forward path at T 0 moderate Entry cycles stated (luma at even cycles 4 t o  workload, alpha, extreme r
-     and 2 could meet the next job's luma rows             82, chroma at 84 to 94, 0 and 2); no registe
-                                                           may be added on the residual read path
+     left-column entry after row y + 8 overwrote           rows with equal indices modulo 8; the case   unit; column_first case (order_case)
+     it; the same-entry rule cannot see it                 generator checks all three order rules
+R20  Chroma rows entering the forward path at T 0 moderate Entry cycles stated (luma at even cycles 4   workload, alpha, extreme
+     and 2 could meet the next job's luma rows             to 82, chroma at 84 to 94, 0 and 2); no
+                                                           register may be added on the residual read
+                                                           path
 R21  blk_ready taken from the stall register      minor    blk_ready loaded from the stall register's   stalls, workload
      would be high in the first stalled cycle              inputs and the 14th beat's handshake
+R22  A reset asserted just before a clock edge    serious  Each reset synchronizer ends in two more     reset paths check (make reset_paths);
+     reaches synchronous resets and the rate-              plain flops, and only their output drives    reset, apb
+     table write enable untimed, half-writing a            synchronous logic
+     table word
 ==== ============================================ ======== ============================================ ==========================================

@@ -159,10 +159,10 @@ Hold does not stop the APB slave or the rate-table write path.
 A core reset (``rst_n`` low) empties the pipeline and drops every job in
 flight, the job in the input buffer, any partly sent result, and a beat
 offered on the edge where the reset takes hold. The reset passes a two-flop
-synchronizer and one more register, so it takes hold on the second rising
-edge of clk after ``rst_n`` falls, and a beat may still move on the first.
-``blk_ready`` and ``res_valid`` are low from that second edge, and rise at the
-earliest on the fourth edge after ``rst_n`` rises. The first beat after the
+synchronizer and two more plain flops, so it takes hold on the third rising
+edge of clk after ``rst_n`` falls, and a beat may still move on the first two.
+``blk_ready`` and ``res_valid`` are low from that third edge, and rise at the
+earliest on the fifth edge after ``rst_n`` rises. The first beat after the
 reset is the first beat of a job. ``rst_n`` must stay low for at least two
 clk cycles. Edges already written by dropped
 jobs are not undone, so the controller restarts at the first block of a tile

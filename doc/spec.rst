@@ -618,9 +618,15 @@ clock.
 ----------
 
 Each domain has its own reset, asynchronous in assertion and released
-synchronously by a two-flop synchronizer. All other registers reset
-synchronously, and datapath registers without a functional need have no
-reset. The core reset is also synchronized into the pclk domain. The effects
+synchronously by a two-flop synchronizer. The synchronizer's output falls at
+any moment when the reset is asserted, so it passes two more plain flops of
+its domain before any logic reads it; only that fully synchronous signal
+drives the synchronous resets, the clock-gate overrides and the rate-table
+write enable, and it is timed like any other path. A reset arriving in a
+register's setup window can then no longer leave a table word half written
+or an output register undecided. All other registers reset synchronously,
+and datapath registers without a functional need have no reset. The core
+reset is also synchronized into the pclk domain in the same way. The effects
 of each reset alone are specified in the interface specification (section 5).
 
 7.3 Stall

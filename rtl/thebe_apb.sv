@@ -36,9 +36,7 @@ module thebe_apb
     STATE_REQUEST
   } state_t;
 
-  logic        preset_n_sync;
   logic        apb_reset;
-  logic        core_reset_n_sync;
   logic        core_reset;
   logic        busy_synced;
   logic        acknowledge_synced;
@@ -58,25 +56,19 @@ module thebe_apb
   // Resets and synchronizers
   // ==========================================================================
 
+  // Both resets reach the APB logic asserted and released on pclk edges only,
+  // through two plain flops after each synchronizer.
   thebe_reset_sync u_preset_sync (
-    .clk        (pclk),
-    .arst_n     (presetn),
-    .rst_n_sync (preset_n_sync)
+    .clk    (pclk),
+    .arst_n (presetn),
+    .rst    (apb_reset)
   );
 
   thebe_reset_sync u_core_reset_sync (
-    .clk        (pclk),
-    .arst_n     (rst_n),
-    .rst_n_sync (core_reset_n_sync)
+    .clk    (pclk),
+    .arst_n (rst_n),
+    .rst    (core_reset)
   );
-
-  assign apb_reset = ~preset_n_sync;
-
-  // The core reset is registered once more, so that its asynchronous
-  // assertion never reaches the transfer state machine within a cycle.
-  always_ff @(posedge pclk) begin
-    core_reset <= ~core_reset_n_sync;
-  end
 
   thebe_sync #(
     .WIDTH (1)

@@ -23,23 +23,17 @@ module thebe_ctrl
 
   localparam logic [6:0] LAST_CYCLE = 7'(WINDOW - 1);
 
-  logic rst_n_sync;
-
   // ==========================================================================
   // Core reset
   // ==========================================================================
 
+  // Asserted and released on clk edges only, through two plain flops after
+  // the synchronizer, so that every synchronous reset is an ordinary timed path.
   thebe_reset_sync u_reset_sync (
-    .clk        (clk),
-    .arst_n     (rst_n),
-    .rst_n_sync (rst_n_sync)
+    .clk    (clk),
+    .arst_n (rst_n),
+    .rst    (rst)
   );
-
-  // Registered once more so that the core reset also asserts on a clock edge
-  // and reaches every synchronous reset as an ordinary timed path.
-  always_ff @(posedge clk) begin
-    rst <= ~rst_n_sync;
-  end
 
   // ==========================================================================
   // Stall copies

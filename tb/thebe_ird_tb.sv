@@ -281,7 +281,7 @@ module thebe_ird_tb;
 
   longint      cycle_limit      = 400000;
   bit          checks_armed     = 1'b0;
-  bit   [3:0]  reset_history    = 4'b0000;
+  bit   [4:0]  reset_history    = 5'b00000;
   bit          stall_now        = 1'b0;
   bit          stall_before     = 1'b0;
   int          window_now       = 0;
@@ -351,9 +351,9 @@ module thebe_ird_tb;
 
   // Samples are taken at the rising edge, before the design updates, so the
   // values seen belong to the cycle that the edge ends. The core reset takes
-  // hold on the second edge after rst_n falls and lets go on the fourth edge
+  // hold on the third edge after rst_n falls and lets go on the fifth edge
   // after it rises, so the outputs must be low when rst_n was low at any of
-  // the second to fourth edges before.
+  // the third to fifth edges before.
   always @(posedge clk) begin : monitor
     bit must_be_low;
     bit edge_in_reset;
@@ -366,8 +366,8 @@ module thebe_ird_tb;
     cycle_count++;
     if (cycle_count == 3)
       checks_armed = 1'b1;
-    must_be_low   = checks_armed && (reset_history[3:1] != 3'b000);
-    edge_in_reset = !rst_n || (reset_history[2:0] != 3'b000);
+    must_be_low   = checks_armed && (reset_history[4:2] != 3'b000);
+    edge_in_reset = !rst_n || (reset_history[3:0] != 4'b0000);
 
     if (!rst_n && !reset_history[0]) begin
       reset_edges++;
@@ -481,7 +481,7 @@ module thebe_ird_tb;
     if (cycle_count > cycle_limit)
       abandon($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
 
-    reset_history      = {reset_history[2:0], !rst_n};
+    reset_history      = {reset_history[3:0], !rst_n};
     previous_res_valid = res_valid;
     previous_res_ready = res_ready;
     previous_res_taken = res_taken;
