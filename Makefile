@@ -329,7 +329,7 @@ SCAN_SOURCES     = tb/$(SCAN_TOP).sv $(SCAN_DIR)/$(DESIGN).v $(LIBERTY_MODELS) \
 SLVT_LAYOUT     ?= $(RESULTS)/3_place.def
 SLVT_MAX_SHARE  := 0.35
 
-.PHONY: xcheck xcheck_netlist scan_sim slvt checks_bad
+.PHONY: xcheck xcheck_netlist scan_sim slvt reset_paths checks_bad
 
 # Kit cell models carry RVT names alone, so LVT and SLVT copies are made
 $(CHECKS_DIR)/cells/%_L.v: $(CELL_VERILOG)/%.v
@@ -353,6 +353,15 @@ xcheck:
 xcheck_netlist: $(XCHECK_NETLIST) $(KIT_MODELS)
 	$(XCHECK_RUN) --netlist $(CHECKS_DIR)/xcheck/netlist.log $(XCHECK_TB) $(XCHECK_NETLIST) \
 	  $(KIT_MODELS) $(MACRO_MODELS)
+
+# Reset assertion through two plain flops before any logic
+RESET_READ = $(YOSYS) -q -p "read_slang $(1) $(sort $(wildcard models/*.sv)) --top $(DESIGN); \
+             hierarchy -top $(DESIGN); proc; flatten; opt_clean -purge; write_json $(2)"
+
+reset_paths:
+	mkdir -p $(CHECKS_DIR)/reset
+	$(call RESET_READ,$(RTL),$(CHECKS_DIR)/reset/rtl.json)
+	$(PYTHON) scripts/check_reset_paths.py $(CHECKS_DIR)/reset/rtl.json
 
 # Scan shift through every chain of the stitched netlist
 $(SCAN_DIR)/$(DESIGN).v: $(RESULTS)/3_place.def scripts/write_netlist.tcl
@@ -389,6 +398,13 @@ checks_bad: $(SCAN_DIR)/$(DESIGN).v
 	! $(XCHECK_RUN) $(CHECKS_DIR)/bad/xcheck.log $(XCHECK_TB) $(addprefix $(CHECKS_DIR)/bad/,$(RTL)) \
 	  $(sort $(wildcard models/*.sv))
 	grep -q "XCHECK FAIL" $(CHECKS_DIR)/bad/xcheck.log
+	mkdir -p $(CHECKS_DIR)/bad/reset
+	cp -r rtl $(CHECKS_DIR)/bad/reset/
+	patch -s -d $(CHECKS_DIR)/bad/reset -p1 < tests/cases/reset_one_stage.patch
+	$(call RESET_READ,$(addprefix $(CHECKS_DIR)/bad/reset/,$(RTL)),$(CHECKS_DIR)/bad/reset/rtl.json)
+	! $(PYTHON) scripts/check_reset_paths.py $(CHECKS_DIR)/bad/reset/rtl.json \
+	  > $(CHECKS_DIR)/bad/reset.log
+	grep "RESET PATHS FAIL" $(CHECKS_DIR)/bad/reset.log
 	$(PYTHON) tests/cases/scan_swap.py $< $(CHECKS_DIR)/bad/scan_swapped.v
 	! $(PYTHON) scripts/scan_chains.py $(CHECKS_DIR)/bad/scan_swapped.v --report $(SCAN_REPORT) \
 	  > $(CHECKS_DIR)/bad/scan.log
