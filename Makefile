@@ -221,6 +221,35 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$failed -eq 0
 
+# ----------------------------------------------------------------------------
+# Column-first order outside the accepted orders
+# ----------------------------------------------------------------------------
+
+ORDER_DIR         := build/order
+ORDER_FIRST_WRONG := 10
+ORDER_RUN          = $(abspath $(BENCH_DIR)/$(BENCH_TOP)) +test=raster +seed=12 +verilator+quiet \
+                     +period_ns=$(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ORDER_VERDICT      = grep -v '^- ' $(1) | tail -n 1
+
+.PHONY: order_case
+
+# The column-first case must match up to result 9 and fail from result 10,
+# block (201, 24), which reads a left-column entry that row 32 overwrote. Every
+# error must be a result mismatch. The same blocks in raster order must pass.
+order_case: $(BENCH_DIR)/$(BENCH_TOP)
+	rm -rf $(ORDER_DIR)
+	mkdir -p $(ORDER_DIR)/tests/cases
+	$(PYTHON) model/make_cases.py --out $(ORDER_DIR)/tests/cases --raster-companion
+	cd $(ORDER_DIR) && $(ORDER_RUN) +case=column_first_raster < /dev/null > raster.log 2>&1
+	test "$$($(call ORDER_VERDICT,$(ORDER_DIR)/raster.log))" = "BENCH PASS"
+	$(ORDER_RUN) +case=column_first < /dev/null > $(ORDER_DIR)/column_first.log 2>&1
+	test "$$($(call ORDER_VERDICT,$(ORDER_DIR)/column_first.log))" = "BENCH FAIL"
+	grep -m 1 '^ERROR' $(ORDER_DIR)/column_first.log | grep ': result $(ORDER_FIRST_WRONG) beat '
+	@errors=$$(sed -n 's/^\([0-9]*\) errors$$/\1/p' $(ORDER_DIR)/column_first.log); \
+	beats=$$(sed -n 's/.*, \([0-9]*\) mismatching beats$$/\1/p' $(ORDER_DIR)/column_first.log); \
+	echo "$$errors errors, $${beats:-no} mismatching beats"; \
+	test -n "$$beats" && test "$$errors" = "$$beats"
+
 # Placed layout in each mode: constraints that match nothing, unconstrained
 # endpoints, macro placement and supply connections
 MACROS          := fakeram_256x64 fakeram7_64x256 fakeregfile_128x64

@@ -62,18 +62,33 @@ def wavefront_order(width, height, x0=0, y0=0):
     return order
 
 
-def check_order(order):
-    """Every block follows its left, above and above-left neighbours inside
-    the region, and each row is visited left to right."""
+def order_fault(order):
+    """First block of the order that breaks a rule of the accepted orders, or
+    None. Neighbours outside the region do not count."""
     seen = set()
     region = set(order)
     last_in_row = {}
-    for x, y in order:
+    last_index = {y: index for index, (x, y) in enumerate(order)}
+    open_row = {}
+    for index, (x, y) in enumerate(order):
         for neighbour in ((x - 1, y), (x, y - 1), (x - 1, y - 1)):
-            assert neighbour not in region or neighbour in seen, (x, y)
-        assert last_in_row.get(y, -1) < x
+            if neighbour in region and neighbour not in seen:
+                return "block %s before its neighbour %s" % ((x, y), neighbour)
+        if last_in_row.get(y, -1) >= x:
+            return "block %s after block %s of its row" % ((x, y), (last_in_row[y], y))
+        other = open_row.get(y % 8)
+        if other is not None and other != y and last_index[other] > index:
+            return "block %s starts row %d before row %d is finished" % ((x, y), y, other)
+        open_row[y % 8] = y
         last_in_row[y] = x
         seen.add((x, y))
+    return None
+
+
+def check_order(order):
+    fault = order_fault(order)
+    if fault is not None:
+        raise ValueError("order refused: " + fault)
 
 
 # ============================================================================
@@ -171,6 +186,22 @@ def build_case(name, order, picture, header_for, table, alpha_count, restart=Non
             "restart": len(order) if restart is None else restart, "alpha_count": alpha_count}
 
 
+def build_reordered_case(name, order, accepted_order, picture, header_for, table, alpha_count):
+    """Jobs sent in order, with the results of the same blocks in
+    accepted_order, which the specification defines."""
+    check_order(accepted_order)
+    assert sorted(order) == sorted(accepted_order), name
+    lane = model.Lane(table, alpha_count)
+    jobs = {}
+    results = {}
+    for index, (x, y) in enumerate(accepted_order):
+        jobs[x, y] = make_job(picture, x, y, header_for(index, x, y))
+        results[x, y] = lane.run(jobs[x, y])
+    return {"name": name, "jobs": [jobs[block] for block in order],
+            "results": [results[block] for block in order], "table": table,
+            "restart": len(order), "alpha_count": alpha_count}
+
+
 def typical_header(x0=0, tile_row_start=0, alpha=(1, -3), lam=600):
     def header_for(index, x, y):
         header = steps(220, 260, 200, 240)
@@ -178,6 +209,21 @@ def typical_header(x0=0, tile_row_start=0, alpha=(1, -3), lam=600):
         header.update({"alpha_cb": alpha[0], "alpha_cr": alpha[1], "lambda": lam})
         return header
     return header_for
+
+
+# Column-first order over ten block rows, outside the accepted orders.
+# Block rows 32 and 33 overwrite the left-column entries of rows 24 and 25
+# before column 201 reads them, so the lane is expected to differ from the
+# results from block (201, 24) on. The expected results are those of the same
+# blocks in raster order, which --raster-companion writes as column_first_raster.
+COLUMN_FIRST = [(200 + x, 24 + y) for x in range(4) for y in range(10)]
+COLUMN_FIRST_ACCEPTED = raster_order(4, 10, x0=200, y0=24)
+
+
+def column_first_case(name, order, alpha_count):
+    return build_reordered_case(name, order, COLUMN_FIRST_ACCEPTED, Picture(18),
+                                typical_header(x0=200, tile_row_start=24), rate_table(1),
+                                alpha_count)
 
 
 def all_cases(alpha_count):
@@ -234,6 +280,10 @@ def all_cases(alpha_count):
     extreme_table = [255 if index % 3 else 0 for index in range(128)]
     cases.append(build_case("extreme", conforming_order(1, 1)[:16], Picture(17, extreme=True),
                             extreme_header, extreme_table, alpha_count))
+
+    if order_fault(COLUMN_FIRST) is None:
+        raise ValueError("column_first: the order was not refused")
+    cases.append(column_first_case("column_first", COLUMN_FIRST, alpha_count))
     return cases
 
 
@@ -241,19 +291,23 @@ def write_case(case, folder):
     path = os.path.join(folder, case["name"])
     os.makedirs(path, exist_ok=True)
     with open(os.path.join(path, "jobs.hex"), "w") as handle:
+        handle.write("// %s\n" % HEADER_COMMENT)
         for job in case["jobs"]:
             for beat in model.job_beats(job):
                 handle.write("%032x\n" % beat)
     with open(os.path.join(path, "results.hex"), "w") as handle:
+        handle.write("// %s\n" % HEADER_COMMENT)
         for result in case["results"]:
             for beat in model.result_beats(result):
                 handle.write("%032x\n" % beat)
     with open(os.path.join(path, "rate.hex"), "w") as handle:
+        handle.write("// %s\n" % HEADER_COMMENT)
         table = case["table"]
         for word in range(32):
             value = sum(table[4 * word + byte] << (8 * byte) for byte in range(4))
             handle.write("%08x\n" % value)
     with open(os.path.join(path, "meta.hex"), "w") as handle:
+        handle.write("// %s\n" % HEADER_COMMENT)
         handle.write("%x\n%x\n%x\n" % (len(case["jobs"]), case["restart"], case["alpha_count"]))
 
 
@@ -261,8 +315,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--alphas", type=int, default=model.ALPHAS)
+    parser.add_argument("--raster-companion", action="store_true",
+                        help="write only column_first_raster, the blocks of column_first in raster order")
     arguments = parser.parse_args()
-    for case in all_cases(arguments.alphas):
+    if arguments.raster_companion:
+        selected = [column_first_case("column_first_raster", COLUMN_FIRST_ACCEPTED, arguments.alphas)]
+    else:
+        selected = all_cases(arguments.alphas)
+    for case in selected:
         write_case(case, arguments.out)
         modes = [result["luma_mode"] for result in case["results"]]
         cfl = sum(1 for result in case["results"] if result["cfl"])
