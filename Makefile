@@ -418,6 +418,50 @@ scan_sim: $(SCAN_DIR)/chains.txt $(SCAN_DIR)/sim/$(SCAN_TOP)
 slvt: $(SLVT_LAYOUT)
 	$(PYTHON) scripts/vt_share.py $(SLVT_LAYOUT) --max-share $(SLVT_MAX_SHARE)
 
+# Clock arrival and skew of the final layout at each corner, one corner a
+# session, on the sign-off extraction
+CLOCK_DIR       ?= $(CHECKS_DIR)/clock
+CLOCK_DATABASE  ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF_SS   ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+CLOCK_SPEF_FF   ?= build/signoff/$(DESIGN)/parasitics/FF.spef
+CLOCK_CORNERS   := SS FF
+
+# The kit holds two SIMPLE_RVT_FF libraries, so the files are named by date
+# as the flow reads them.
+CLOCK_LIBS       = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE, \
+                     $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+                     $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                     $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+                   $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+
+# One corner: $(1) corner, $(2) output folder, $(3) optional edit script
+CLOCK_RUN_CORNER = CLOCK_CORNER=$(1) CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(CLOCK_SPEF_$(1)) \
+                   CLOCK_LIBS="$(strip $(call CLOCK_LIBS,$(1)))" CLOCK_SDC=constraints/func.sdc \
+                   CLOCK_REPORT=$(2)/$(1).txt CLOCK_EDIT=$(3) \
+                   $(CLOCK_REPORT_RUN) scripts/clock_report.tcl > $(2)/$(1).log 2>&1
+
+.PHONY: clock_report clock_report_bad check_final
+
+clock_report: $(RESULTS)/6_final.gds
+	mkdir -p $(CLOCK_DIR)
+	@failed=0; \
+	$(foreach corner,$(CLOCK_CORNERS),$(call CLOCK_RUN_CORNER,$(corner),$(CLOCK_DIR)) || failed=1; \
+	  grep -E "^(FAULT|corner|CLOCK REPORT)" $(CLOCK_DIR)/$(corner).log; \
+	  grep -q "^CLOCK REPORT PASS" $(CLOCK_DIR)/$(corner).log || failed=1;) \
+	test $$failed -eq 0
+
+# A stream register taken off its clock after extraction must fail the report
+clock_report_bad: $(RESULTS)/6_final.gds
+	rm -rf $(CLOCK_DIR)/bad
+	mkdir -p $(CLOCK_DIR)/bad
+	! $(call CLOCK_RUN_CORNER,SS,$(CLOCK_DIR)/bad,tests/cases/clock_unclocked.tcl)
+	grep "^CLOCK REPORT FAIL: .*reached by no clock" $(CLOCK_DIR)/bad/SS.log
+
+# Pin order, utilization, macros, keep-outs and chains of the final layout
+check_final: $(RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/6_final.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
+	  --synchronizers $(SYNTH_DIR)/synchronizers.txt
+
 # Each check once on a bad input, where it must fail with its own verdict
 checks_bad: $(SCAN_DIR)/$(DESIGN).v
 	rm -rf $(CHECKS_DIR)/bad
@@ -441,3 +485,6 @@ checks_bad: $(SCAN_DIR)/$(DESIGN).v
 	! $(PYTHON) scripts/vt_share.py tests/cases/slvt_over.def --max-share $(SLVT_MAX_SHARE) \
 	  > $(CHECKS_DIR)/bad/slvt.log
 	grep "SLVT SHARE FAIL" $(CHECKS_DIR)/bad/slvt.log
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
+	  --synchronizers $(SYNTH_DIR)/synchronizers.txt > $(CHECKS_DIR)/bad/floorplan.log
+	grep "FLOORPLAN CHECK FAIL" $(CHECKS_DIR)/bad/floorplan.log

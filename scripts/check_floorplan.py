@@ -29,6 +29,10 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SOUTH_LAYER = "M5"
 WEST_LAYER = "M4"
 
+# Fill and decap cells of a routed layout fill the rows and carry no logic,
+# so they are left out of the placed utilization.
+FILL_MASTERS = r"^(FILLER|DECAP)"
+
 # West to east: role, master, name pattern, orientation (DEF names N and FN)
 MACRO_ROW = [
     ("Y0", "fakeram_256x64", r"y0", "FN"),
@@ -237,6 +241,8 @@ def check_outline(design, sizes, netlist_cells):
 
     placed = 0.0
     for component in design["components"].values():
+        if re.match(FILL_MASTERS, component["master"]):
+            continue
         if component["master"] in sizes and component["location"] is not None:
             size = sizes[component["master"]]
             placed += size[0] * size[1]
