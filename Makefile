@@ -187,7 +187,7 @@ EQUIV_DIR       := build/equiv
 CI_DIR          := build/ci
 PLACED_DEF      := $(RESULTS)/3_place.def
 
-.PHONY: model bench check_placed equiv ci ci_step ci_function ci_early
+.PHONY: model bench check_placed equiv ci ci_step ci_function ci_checks ci_early
 
 model:
 	$(PYTHON) model/make_cases.py --out tests/cases
@@ -293,6 +293,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)/steps
 	@$(MAKE) --no-print-directory ci_step STEP=ci_function & \
+	$(MAKE) --no-print-directory ci_step STEP=ci_checks & \
 	if $(MAKE) --no-print-directory ci_step STEP=place; then \
 	  for step in $(CI_LAYOUT_STEPS); do \
 	    $(MAKE) --no-print-directory ci_step STEP=$$step KEEP=$(PLACED_DEF) & \
@@ -305,7 +306,7 @@ ci:
 	wait
 	@passed=$$(cat $(CI_DIR)/steps/* | grep -c '^PASS'); failed=$$(cat $(CI_DIR)/steps/* | grep -c '^FAIL'); \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
-	test $$failed -eq 0 -a $$passed -eq $(words ci_function place $(CI_LAYOUT_STEPS))
+	test $$failed -eq 0 -a $$passed -eq $(words ci_function ci_checks place $(CI_LAYOUT_STEPS))
 
 # One step with its own log, and KEEP taken as it stands
 ci_step:
@@ -322,7 +323,10 @@ ci_step:
 	test $$result = PASS
 
 ci_function:
-	signoff run $(SIGNOFF) -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+	signoff run $(SIGNOFF) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+
+ci_checks:
+	$(MAKE) --no-print-directory reset_paths xcheck order_case
 
 ci_early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) -j $(CI_CORES) --early $(PLACED_DEF) --out $(CI_DIR)/early
