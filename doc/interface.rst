@@ -169,7 +169,18 @@ jobs are not undone, so the controller restarts at the first block of a tile
 with both availability bits low. The rate table keeps its contents.
 
 While the core reset is applied, pending and new rate-table accesses end with
-PSLVERR, and a table write is never half done: its word is either old or new.
+PSLVERR. A table write is never half done. A write whose setup phase ended
+before ``rst_n`` fell, and which ends with PSLVERR, leaves its word old or
+new. A write whose setup phase ends after ``rst_n`` falls never takes effect,
+and its word keeps the old value after the reset.
+
+The core reset reaches the APB slave through its own synchronizer and two
+plain flops of pclk. For the slave it takes hold on the third rising edge of
+pclk after ``rst_n`` falls and lets go on the fifth rising edge of pclk after
+``rst_n`` rises, counted at the edge that ends an access's setup phase.
+STATUS bit 1 reads 1 and a RATE access ends with PSLVERR from that third
+edge up to the fourth edge after the rise. From the fifth edge, STATUS bit 1
+reads 0 and RATE accesses are served.
 
 5.2 APB reset alone
 -------------------
@@ -232,6 +243,8 @@ Left-column entry reuse             Fixed by the order rules: two block rows
                                     3.2)
 Subsampled-luma word                Stage C reads at cycle 0, before stage R
                                     writes at cycle 66
-APB write against core reset        PSLVERR, the word is old or new
+APB write against core reset        PSLVERR; the word is old or new, and old
+                                    when the setup phase ended after rst_n
+                                    fell
 APB write against APB reset         The write completes or not
 =================================== ==========================================

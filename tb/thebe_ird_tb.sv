@@ -586,6 +586,14 @@ module thebe_ird_tb;
 
   bit          apb_busy      = 1'b0;
   bit          apb_in_access = 1'b0;
+  int          pclk_edges    = 0;
+  realtime     pclk_rise     = 0.0;
+  int          setup_edge    = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    pclk_rise = $realtime;
+  end
 
   // Inputs change 1 ns after the rising edge of pclk, and the slave's
   // outputs are read at the falling edge, half a period before the edge that
@@ -616,6 +624,7 @@ module thebe_ird_tb;
       apb_pwrite  = write;
       apb_paddr   = address;
       apb_pwdata  = write ? write_data : next_random();
+      setup_edge  = pclk_edges + 1;
       @(posedge pclk);
       #(APB_DRIVE);
     end
@@ -1046,6 +1055,130 @@ module thebe_ird_tb;
   endtask
 
   // ==========================================================================
+  // Core reset at the APB slave
+  // ==========================================================================
+
+  int          reset_change_edge = 0;
+
+  // rst_n changes at a falling edge of clk clear of every pclk edge, so that
+  // the pclk edges after the change are counted without a race.
+  task automatic drive_core_reset(input bit level);
+    realtime since_rise;
+
+    do begin
+      @(negedge clk);
+      since_rise = $realtime - pclk_rise;
+    end while (since_rise < 0.2 || since_rise > PCLK_PERIOD - 0.2);
+    rst_n             = level;
+    reset_change_edge = pclk_edges;
+  endtask
+
+  task automatic check_setup_edge(input int edge_number, input string what);
+    if (setup_edge - reset_change_edge != edge_number)
+      abandon($sformatf("%s: setup phase ended on pclk edge %0d after rst_n changed, not %0d",
+                        what, setup_edge - reset_change_edge, edge_number));
+  endtask
+
+  // Edge 1 after a change is reached only by an access started before it.
+  task automatic access_on_edge(input int edge_number, input bit write,
+                                input logic [11:0] address, input logic [31:0] write_data,
+                                output logic [31:0] read_data, output bit error,
+                                input string what);
+    bit completed;
+
+    repeat (edge_number - 2)
+      @(posedge pclk);
+    apb_transfer(write, address, write_data, read_data, error, completed);
+    check_setup_edge(edge_number, what);
+    if (!completed)
+      fail($sformatf("%s: %s at %03h did not complete", what, direction(write), address));
+  endtask
+
+  task automatic status_on_edge(input int edge_number, input bit applied, input string what);
+    logic [31:0] status;
+    bit          error;
+
+    access_on_edge(edge_number, 1'b0, STATUS_ADDRESS, '0, status, error, what);
+    if (error || status[1] !== applied)
+      fail($sformatf("%s: STATUS on pclk edge %0d gave bit 1 %0b PSLVERR %0b, expected %0b PSLVERR 0",
+                     what, edge_number, status[1], error, applied));
+  endtask
+
+  task automatic refused_on_edge(input int edge_number, input int word, input string what);
+    logic [31:0] data;
+    bit          error;
+
+    access_on_edge(edge_number, 1'b0, 12'(4 * word), '0, data, error, what);
+    if (!error || data !== 32'h0)
+      fail($sformatf("%s: table read on pclk edge %0d gave %08h PSLVERR %0b, expected PSLVERR",
+                     what, edge_number, data, error));
+  endtask
+
+  // Through its own synchronizer and two plain flops of pclk, the core reset
+  // holds at the APB slave from the third pclk edge after rst_n falls to the
+  // fourth after it rises, and an access is judged on the edge that ends its
+  // setup phase. A table write taken on the first or second edge after rst_n
+  // falls cannot reach the core before the reset holds there, so it must end
+  // with PSLVERR and leave the word old.
+  task automatic core_reset_at_apb();
+    int          word;
+    int          write_edge;
+    logic [31:0] fresh;
+    logic [31:0] data;
+    bit          error;
+
+    // STATUS bit 1 on both sides of each change
+    for (int late = 0; late < 2; late++) begin
+      drive_core_reset(1'b0);
+      status_on_edge(2 + late, late == 1, "core reset taking hold at the APB slave");
+      repeat (4)
+        @(posedge pclk);
+      drive_core_reset(1'b1);
+      status_on_edge(4 + late, late == 0, "core reset ending at the APB slave");
+      repeat (4)
+        @(posedge pclk);
+    end
+
+    // Table reads on the last edges of the reset
+    word = 8 + seed % 8;
+    drive_core_reset(1'b0);
+    refused_on_edge(3, word, "table read as the core reset takes hold");
+    repeat (4)
+      @(posedge pclk);
+    drive_core_reset(1'b1);
+    refused_on_edge(4, word, "table read as the core reset ends");
+    repeat (4)
+      @(posedge pclk);
+
+    // Table write taken after rst_n falls
+    fresh      = ~rate_words[word];
+    write_edge = 1 + seed % 2;
+    @(posedge pclk);
+    fork
+      pending_write(12'(4 * word), fresh);
+    join_none
+    if (write_edge == 1)
+      @(posedge pclk);
+    drive_core_reset(1'b0);
+    wait_pending("table write after rst_n fell");
+    check_setup_edge(write_edge, "table write after rst_n fell");
+    if (!pending_completed || !pending_error)
+      fail($sformatf("table write on pclk edge %0d after rst_n fell ended without PSLVERR",
+                     write_edge));
+    repeat (4)
+      @(posedge pclk);
+
+    // First table read after the reset
+    drive_core_reset(1'b1);
+    access_on_edge(5, 1'b0, 12'(4 * word), '0, data, error, "first table read after the core reset");
+    if (error || data !== rate_words[word])
+      fail($sformatf("first table read after the core reset gave %08h PSLVERR %0b, expected the old word %08h PSLVERR 0",
+                     data, error, rate_words[word]));
+    note($sformatf("table write on pclk edge %0d after rst_n fell: refused %0b, word %s", write_edge,
+                   pending_error, data === fresh ? "new" : "old"));
+  endtask
+
+  // ==========================================================================
   // APB reset and hold
   // ==========================================================================
 
@@ -1266,8 +1399,10 @@ module thebe_ird_tb;
       apb_sequence();
     drain();
 
-    if (test_name == "reset")
+    if (test_name == "reset") begin
       core_reset_idle();
+      core_reset_at_apb();
+    end
     if (test_name == "apb")
       apb_reset_idle();
     if (test_name == "stalls")
