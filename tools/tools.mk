@@ -15,7 +15,7 @@ SYNTH_RUN        = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # ----------------------------------------------------------------------------
 
 ROUTER_EXE      := /usr/local/bin/laypnr
-ROUTER_THREADS  := 8
+ROUTER_THREADS  := 6
 
 # The tree builder's skew bound and the routed repair are laypnr's own, so
 # they reach the flow from here. The bound keeps the stream registers near
