@@ -133,7 +133,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash $(RESULTS)/5_route.odb
 
 PICTURE_EXE := openroad
 
-picture: runs/img/place.png
+picture: runs/img/place.png runs/img/final.png
 
 # The picture is drawn without a display, and reduced to a few colours to
 # keep the file small.
@@ -144,6 +144,14 @@ runs/img/place.png: $(RESULTS)/3_place.def flow/picture.tcl
 	  run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(BUILD)/picture/place.png
 	convert $(BUILD)/picture/place.png -colors 32 $@
+
+runs/img/final.png: $(RESULTS)/6_final.def flow/picture.tcl
+	mkdir -p $(@D) $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) OPENROAD_EXE=$(PICTURE_EXE) NUM_CORES=1 \
+	  run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture_final \
+	  PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/picture/final.png
+	convert $(BUILD)/picture/final.png -colors 32 $@
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed layout, and the floorplan check

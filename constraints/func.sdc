@@ -82,14 +82,17 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 # ----------------------------------------------------------------------------
 
 # The scan ports carry no functional data in this mode, but they keep a
-# budget. A chain that holds APB flops starts on them, so scan_in is budgeted
-# on pclk; its paths to chains that start on core flops are pclk-to-clk
-# crossings, bounded by the crossing's maximum delay below. Budgeted on clk
-# instead, a scan_in path into an APB flop lost the core clock's insertion
-# delay against that bound. scan_out is driven by the last flop of each
-# chain, always a core flop, so it keeps a budget on the core clock.
-set_input_delay  {*}$apb_edge -max 360 [get_ports {scan_in[*]}]
-set_input_delay  {*}$apb_edge -min 0   [get_ports {scan_in[*]}]
+# budget. A chain that holds APB flops starts on them, so scan_in's setup is
+# budgeted on pclk; its paths to chains that start on core flops are
+# pclk-to-clk crossings, bounded by the crossing's maximum delay below.
+# Budgeted on clk instead, a scan_in path into an APB flop lost the core
+# clock's insertion delay against that bound. Hold is also budgeted on clk,
+# as in shift mode, so that layout repairs the hold of the chains that start
+# on core flops. scan_out is driven by the last flop of each chain, always a
+# core flop, so it keeps a budget on the core clock.
+set_input_delay  {*}$apb_edge  -max 360          [get_ports {scan_in[*]}]
+set_input_delay  {*}$apb_edge  -min 0            [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_edge -min 0 -add_delay [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 360 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
 

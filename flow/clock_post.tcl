@@ -20,13 +20,28 @@ estimate_parasitics -placement
 # Scan input buffers
 # ----------------------------------------------------------------------------
 
-# Repair folded the buffer of a scan input into the path behind it, and every
-# input port must meet a buffer, so the cells on the scan inputs are kept.
+# Every input port must meet a buffer. Port buffering leaves out scan inputs
+# whose budget it finds loose, and repair folded others into the path behind
+# them, so a scan input that meets a flop gets a buffer here, and the cells on
+# the scan inputs are kept.
 foreach bterm [$block getBTerms] {
   if {![string match "scan_in*" [$bterm getName]]} {
     continue
   }
-  foreach iterm [[$bterm getNet] getITerms] {
+  set net [$bterm getNet]
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    set name [$bterm getName]
+    regsub -all {[][]} $name _ stem
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name ${stem}buffer -net_name ${stem}buffered
+  }
+  foreach iterm [$net getITerms] {
     set_dont_touch [get_cells [[$iterm getInst] getName]]
   }
 }

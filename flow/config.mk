@@ -29,9 +29,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DF
 # Netlist and constraints
 # ----------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES = build/flow/synth/thebe_ird.v
-export SDC_FILE            = build/flow/synth/thebe_ird.sdc
-export SYNCHRONIZER_LIST   = build/flow/synth/synchronizers.txt
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/thebe_ird.v
+export SDC_FILE            = $(WORK_HOME)/synth/thebe_ird.sdc
+export SYNCHRONIZER_LIST   = $(WORK_HOME)/synth/synchronizers.txt
 
 # ----------------------------------------------------------------------------
 # Floorplan
