@@ -6,6 +6,7 @@ include tools/tools.mk
 
 DESIGN      := thebe_ird
 FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD       := build/flow
 STAMPS      := $(BUILD)/stamps
 SYNTH_DIR   := $(BUILD)/synth
