@@ -697,9 +697,29 @@ west edge, with clk at its middle.
 --------------
 
 The grid has M1 and M2 rails, M5 and M6 straps over the cells and the
-macros, and a mesh of M8 and M9 over the whole block. Signals route on M1 to
-M7. For the IR analysis the chip feeds each rail at microbumps on a 50 um
-pitch, and the static drop must stay within 3% a rail.
+macros, and a mesh of M8 and M9 over the whole block at a 5.4 um pitch.
+Signals route on M1 to M7. M6 and M8 both run east to west, so M7 straps
+under the mesh join the cells' M6 straps to M8; the grid builder stacks no
+via from M6 to M9 through the M8 straps. The macros, whose supplies come up
+on M4, get M5 and M6 straps at 1.08 um and M7 and M8 straps of their own.
+The grid's layers are listed in the following table.
+
+====== ========= ========= ============ ====================================
+Layer  Width     Pitch     Direction    Joins
+====== ========= ========= ============ ====================================
+M1, M2 0.018 um  row       east-west    cell rails, to M5
+M5     0.120 um  5.4 um    north-south  M2 and M6; 1.08 um over macros
+M6     0.288 um  5.4 um    east-west    M5 and M7; 1.08 um over macros
+M7     0.544 um  5.4 um    north-south  M6 and M8; 2.7 um over macros
+M8     1.600 um  5.4 um    east-west    M7 and M9
+M9     1.600 um  5.4 um    north-south  the bumps
+====== ========= ========= ============ ====================================
+
+For the IR analysis the chip feeds each rail at microbumps on a 50 um
+pitch, the two rails offset by half a pitch in each direction. Each bump is
+taken as a 16 um pad, which feeds its rail at every crossing of that
+rail's M8 and M9 straps under it. The static drop must stay within 3% a
+rail.
 
 9 Clocks and timing plan
 ========================
