@@ -27,9 +27,16 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
 05   fcd97c5  Mutants          -          -         -         -        -     -          Cases across the tile column
 06   feb7bc8  GDS, sign-off    -4.7       -7.7      -         0        0     22,925     Scan tie net renamed; crossings
                                                                                         listed
+07   288e421  GDS, sign-off    +46.5      0         -89.5     6        178   22,393     Scan hold budgeted on clk; power
+                                                                                        grid rework
+08   53ef8a5  GDS, sign-off    +36.9      0         +0.1      9        0     22,283     RTL frozen at 21bab62; IR at the
+                                                                                        register files open
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
 scripts of feb7bc8 without its three fixes. The figures of run 04 are
 sign-off's (``--only slack,electrical``); the others are the flow's. Run 06
-is the flow's extraction, and its sign-off run is recorded in part.
+is the flow's extraction, and its sign-off run is recorded in part. Runs 07
+and 08 give sign-off's worst setup and hold over both modes and all
+corners, the gcell edges that global routing left over the adjusted
+capacity (no edge was short of tracks), and sign-off's DRC markers.
