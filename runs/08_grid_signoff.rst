@@ -93,8 +93,11 @@ coverage    pass    lines 98.689% (1,054 of 1,068), branches 97.333%
                     (365 of 375)
 electrical  pass    13 of 13 items
 parasitics  pass    3 of 3 items
-slack       pass    42 of 42 items; setup +36.9 ps, hold +0.1 ps at FF
-                    (blk_data[95] to u_in.beat_data[95], both modes)
+slack       pass    42 of 42 items; setup +36.9 ps at SS
+                    (u_fwd.u_row.odd_difference[1][2] to
+                    odd_partial[3][0][20], the forward DCT's row pass),
+                    hold +0.1 ps at FF (blk_data[95] to
+                    u_in.beat_data[95], both modes)
 corners     pass    11 of 11 items
 macros      pass    15 of 15 items
 power       pass    84.6 mW with the workload's activity
