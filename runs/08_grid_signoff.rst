@@ -46,6 +46,12 @@ reasons and the feed points, on the RTL of 21bab62) with
 1 Flow
 ======
 
+The final layout is shown below (cells, macros, pins and signal wires; the
+supply straps are left out of the picture).
+
+.. image:: img/final.png
+   :width: 600
+
 The flow's figures for the final layout are listed in the following table.
 
 ============================== ==========================================
