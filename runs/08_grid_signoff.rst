@@ -128,7 +128,8 @@ goals       pass    1 of 1 items
 
 The verdict is SIGNOFF FAIL, with 27 checks passed and the IR drop failed;
 the pending list was empty when the run started, and the two IR rows were
-written from its report. The run took 106 minutes. Every standard cell in
+written from its report. A rerun of the IR check alone with those rows
+(``--only ir``) gave the same two figures, marked open. The run took 106 minutes. Every standard cell in
 the run's own voltage map is within 2.78% on VDD and 2.22% on VSS.
 
 3 Own checks on the final layout
