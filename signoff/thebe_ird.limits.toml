@@ -64,3 +64,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_block_interval_cycles"
 max = 96
+
+[[goal]]
+figure = "die_area_um2"
+max = 48036
