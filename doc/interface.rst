@@ -42,6 +42,10 @@ scan_in        8     in        west   Scan chain inputs
 scan_out       8     out       west   Scan chain outputs
 ============== ===== === ===== ====== ==============================================
 
+In functional operation ``scan_en`` and ``test_mode`` are held low. With
+``test_mode`` high every clock gate passes its clock, so the stall no longer
+holds the pipeline and results are undefined.
+
 A beat moves on a rising edge of clk where valid and ready are both high.
 Valid must not depend on ready. ``res_ready`` must never wait for input
 progress, because the stall lowers ``blk_ready`` while a result beat waits.
