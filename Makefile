@@ -501,3 +501,187 @@ checks_bad: $(SCAN_DIR)/$(DESIGN).v
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --netlist $(SYNTH_DIR)/$(DESIGN).v \
 	  --synchronizers $(SYNTH_DIR)/synchronizers.txt > $(CHECKS_DIR)/bad/floorplan.log
 	grep "FLOORPLAN CHECK FAIL" $(CHECKS_DIR)/bad/floorplan.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR       := build/views
+VIEWS_THREADS   := 4
+VIEWS_RUN        = $(ROUTER_EXE) -exit -no_init -threads $(VIEWS_THREADS)
+VIEWS_CORNERS   := SS FF
+VIEWS_MODES     := func shift
+VIEWS_DATABASE  := $(RESULTS)/6_final.odb
+VIEWS_COMMITTED := $(DESIGN).lef $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(corner).lib)
+
+VIEWS_ABSTRACT  := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _pg.v _SS.spef _FF.spef)
+VIEWS_LIBERTY   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS_SDC       := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEWS_ALL       := $(VIEWS_ABSTRACT) $(VIEWS_LIBERTY) $(VIEWS_SDC) \
+                   $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_pin_order.txt
+
+STAMP_INPUTS_views_abstract    = $(STAMPS)/final.hash flow/views_abstract.tcl tools/tools.mk
+STAMP_INPUTS_views_liberty     = $(STAMPS)/views_abstract.hash flow/views_liberty.tcl constraints/func.sdc
+STAMP_INPUTS_views_constraints = $(STAMPS)/views_abstract.hash flow/views_constraints.tcl \
+                                 constraints/func.sdc constraints/shift.sdc
+
+$(STAMPS)/views_abstract.hash: $(STAMP_INPUTS_views_abstract)
+$(STAMPS)/views_liberty.hash: $(STAMP_INPUTS_views_liberty)
+$(STAMPS)/views_constraints.hash: $(STAMP_INPUTS_views_constraints)
+
+.PHONY: views update_views
+
+views: $(VIEWS_ALL)
+	@ls -l $(VIEWS_ALL)
+
+$(VIEWS_ABSTRACT) &: $(STAMPS)/views_abstract.hash $(RESULTS)/6_final.gds
+	@echo "views: abstract, netlists and parasitics"
+	@mkdir -p $(VIEWS_DIR)
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_RC_RULES=$(KIT)/rcx_patterns.rules \
+	  $(VIEWS_RUN) flow/views_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+
+# One corner a session, from the functional constraints without the driver
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMPS)/views_liberty.hash $(VIEWS_DIR)/$(DESIGN)_%.spef
+	@echo "views: Liberty at $*"
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_CORNER=$* \
+	  VIEWS_LIBS="$(strip $(call CLOCK_LIBS,$*))" VIEWS_SDC=constraints/func.sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef \
+	  $(VIEWS_RUN) flow/views_liberty.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/liberty_$*.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/views_constraints.hash $(VIEWS_ABSTRACT)
+	@echo "views: constraints of $*"
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_MODE=$* VIEWS_SDC=constraints/$*.sdc \
+	  VIEWS_LIBS_SS="$(strip $(call CLOCK_LIBS,SS))" VIEWS_LIBS_FF="$(strip $(call CLOCK_LIBS,FF))" \
+	  VIEWS_SPEF_SS=$(VIEWS_DIR)/$(DESIGN)_SS.spef VIEWS_SPEF_FF=$(VIEWS_DIR)/$(DESIGN)_FF.spef \
+	  $(VIEWS_RUN) flow/views_constraints.tcl > $(VIEWS_DIR)/constraints_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/constraints_$*.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_pin_order.txt: flow/pin_order.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# The LEF and Liberty views are committed, and sign-off holds them equal to
+# the built ones.
+update_views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
+	mkdir -p views
+	cp $^ views/
+
+# ----------------------------------------------------------------------------
+# Checks of the views: pin order and sides, Liberty against the layout
+# ----------------------------------------------------------------------------
+
+CHECK_VIEWS_DIR := build/check_views
+VIEWS_TECH_LEF  := $(KIT)/lef/asap7_tech_1x_201209.lef
+VIEWS_DRIVER     = $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+FINAL_DEF       := $(RESULTS)/6_final.def
+
+.PHONY: check_views check_pins check_liberty check_views_bad check_pins_bad check_liberty_bad
+
+check_views: check_pins check_liberty
+
+check_views_bad: check_pins_bad check_liberty_bad
+
+# Pins of the abstract and of the final layout, and the pin-order file, in
+# the controller's order
+check_pins: $(VIEWS_DIR)/$(DESIGN).lef $(RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_pins.py --lef $< --def $(FINAL_DEF) --pins flow/pin_order.txt
+
+# Stream pins swapped and hold moved east in the abstract, stream bytes out
+# of order in the pin-order file, and the floorplan check's bad DEF
+check_pins_bad: $(VIEWS_DIR)/$(DESIGN).lef $(RESULTS)/6_final.gds
+	rm -rf $(CHECK_VIEWS_DIR)/bad/pins
+	mkdir -p $(CHECK_VIEWS_DIR)/bad/pins
+	$(PYTHON) tests/cases/pins_swapped.py $< flow/pin_order.txt \
+	  $(CHECK_VIEWS_DIR)/bad/pins/swapped.lef $(CHECK_VIEWS_DIR)/bad/pins/pin_order.txt
+	! $(PYTHON) scripts/check_pins.py --lef $(CHECK_VIEWS_DIR)/bad/pins/swapped.lef --def $(FINAL_DEF) \
+	  > $(CHECK_VIEWS_DIR)/bad/pins/lef.log
+	grep -E "^MISS|PIN CHECK FAIL" $(CHECK_VIEWS_DIR)/bad/pins/lef.log
+	! $(PYTHON) scripts/check_pins.py --lef $< --def $(FINAL_DEF) --pins $(CHECK_VIEWS_DIR)/bad/pins/pin_order.txt \
+	  > $(CHECK_VIEWS_DIR)/bad/pins/order.log
+	grep -E "^MISS|PIN CHECK FAIL" $(CHECK_VIEWS_DIR)/bad/pins/order.log
+	! $(PYTHON) scripts/check_pins.py --lef $< --def tests/cases/floorplan_bad.def \
+	  > $(CHECK_VIEWS_DIR)/bad/pins/def.log
+	grep -E "^MISS|PIN CHECK FAIL" $(CHECK_VIEWS_DIR)/bad/pins/def.log
+
+# The block's own port slack at one corner, on the final layout with the
+# functional constraints
+$(CHECK_VIEWS_DIR)/port_slack_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.spef scripts/port_slack.tcl constraints/func.sdc
+	@echo "check_liberty: port slack of the final layout at $*"
+	@mkdir -p $(@D)
+	@SLACK_CORNER=$* SLACK_DATABASE=$(VIEWS_DATABASE) SLACK_LIBS="$(strip $(call CLOCK_LIBS,$*))" \
+	  SLACK_SPEF=$< SLACK_SDC=constraints/func.sdc SLACK_TABLE=$@.new \
+	  $(VIEWS_RUN) scripts/port_slack.tcl > $(CHECK_VIEWS_DIR)/port_slack_$*.log 2>&1 \
+	  || (tail -20 $(CHECK_VIEWS_DIR)/port_slack_$*.log; exit 1)
+	@mv $@.new $@
+
+# One corner: $(1) corner, $(2) Liberty view, $(3) output folder
+LIBERTY_RUN_CORNER = LIBERTY_CORNER=$(1) LIBERTY_VIEW=$(2) LIBERTY_DRIVER=$(call VIEWS_DRIVER,$(1)) \
+                     LIBERTY_TECH_LEF=$(VIEWS_TECH_LEF) LIBERTY_LEF=$(VIEWS_DIR)/$(DESIGN).lef \
+                     LIBERTY_BLOCK=$(CHECK_VIEWS_DIR)/port_slack_$(1).txt LIBERTY_WORK=$(3) \
+                     LIBERTY_REPORT=$(3)/liberty_$(1).txt \
+                     $(VIEWS_RUN) scripts/check_liberty.tcl > $(3)/liberty_$(1).log 2>&1
+
+check_liberty: $(VIEWS_LIBERTY) $(VIEWS_DIR)/$(DESIGN).lef \
+               $(foreach corner,$(VIEWS_CORNERS),$(CHECK_VIEWS_DIR)/port_slack_$(corner).txt)
+	@failed=0; \
+	$(foreach corner,$(VIEWS_CORNERS),rm -f $(CHECK_VIEWS_DIR)/liberty_$(corner).txt; \
+	  $(call LIBERTY_RUN_CORNER,$(corner),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib,$(CHECK_VIEWS_DIR)) || failed=1; \
+	  cat $(CHECK_VIEWS_DIR)/liberty_$(corner).txt 2>/dev/null || tail -5 $(CHECK_VIEWS_DIR)/liberty_$(corner).log; \
+	  grep -q "^LIBERTY CHECK PASS" $(CHECK_VIEWS_DIR)/liberty_$(corner).log || failed=1; echo;) \
+	test $$failed -eq 0
+
+# A fast view with the slow clock-to-output, as a session with both corners
+# loaded writes it, must fail at the stream outputs
+check_liberty_bad: $(VIEWS_LIBERTY) $(VIEWS_DIR)/$(DESIGN).lef $(CHECK_VIEWS_DIR)/port_slack_FF.txt
+	rm -rf $(CHECK_VIEWS_DIR)/bad/liberty
+	mkdir -p $(CHECK_VIEWS_DIR)/bad/liberty
+	$(PYTHON) tests/cases/liberty_slow_outputs.py $(VIEWS_DIR)/$(DESIGN)_FF.lib $(VIEWS_DIR)/$(DESIGN)_SS.lib \
+	  $(CHECK_VIEWS_DIR)/bad/liberty/$(DESIGN)_FF.lib
+	@! $(call LIBERTY_RUN_CORNER,FF,$(CHECK_VIEWS_DIR)/bad/liberty/$(DESIGN)_FF.lib,$(CHECK_VIEWS_DIR)/bad/liberty)
+	grep -E "^FAULT|LIBERTY CHECK FAIL" $(CHECK_VIEWS_DIR)/bad/liberty/liberty_FF.log
+	grep -q "^FAULT stream_outputs hold" $(CHECK_VIEWS_DIR)/bad/liberty/liberty_FF.log
+
+# ----------------------------------------------------------------------------
+# Whole sign-off of the final layout, and the project's own checks on it
+# ----------------------------------------------------------------------------
+
+SIGNOFF_DIR     := build/signoff/$(DESIGN)
+SIGNOFF_CORES   := 6
+SIGNOFF_CHECKS  := scan_final xcheck_final reset_paths check_final clock_report slvt_final check_pins \
+                   check_liberty checks_bad clock_report_bad check_views_bad
+
+.PHONY: signoff signoff_run scan_final xcheck_final slvt_final
+
+scan_final:
+	$(MAKE) --no-print-directory scan_sim SCAN_DATABASE=$(RESULTS)/6_final.odb
+
+xcheck_final:
+	$(MAKE) --no-print-directory xcheck_netlist XCHECK_NETLIST=$(RESULTS)/6_final.v
+
+slvt_final:
+	$(MAKE) --no-print-directory slvt SLVT_LAYOUT=$(RESULTS)/6_final.def
+
+# The layout and the views are built first, alone, so that the command and
+# the checks take them as they stand. Every step runs even after one has
+# failed, and the last line gives the verdict of all of them.
+signoff: views
+	@rm -rf build/signoff/steps
+	@mkdir -p build/signoff/steps
+	@$(MAKE) --no-print-directory ci_step CI_DIR=build/signoff STEP=signoff_run KEEP=$(RESULTS)/6_final.gds || true
+	@for step in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory ci_step CI_DIR=build/signoff STEP=$$step KEEP=$(RESULTS)/6_final.gds || true; \
+	done
+	@verdict=$$(grep -h -o -E "^SIGNOFF [A-Z]+" build/signoff/signoff_run.log | tail -n 1); \
+	passed=$$(for step in $(SIGNOFF_CHECKS); do cat build/signoff/steps/$$step; done | grep -c '^PASS'); \
+	echo "$${verdict:-SIGNOFF NOT RUN}; own checks: $$passed of $(words $(SIGNOFF_CHECKS)) passed" \
+	  | tee build/signoff/summary.txt; \
+	test "$$verdict" = "SIGNOFF PASS" -a $$passed -eq $(words $(SIGNOFF_CHECKS))
+
+signoff_run:
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_DIR)
