@@ -701,15 +701,19 @@ macros, and a mesh of M8 and M9 over the whole block at a 5.4 um pitch.
 Signals route on M1 to M7. M6 and M8 both run east to west, so M7 straps
 under the mesh join the cells' M6 straps to M8; the grid builder stacks no
 via from M6 to M9 through the M8 straps. The macros, whose supplies come up
-on M4, get M5 and M6 straps at 1.08 um and M7 and M8 straps of their own.
-The grid's layers are listed in the following table.
+on M4, get M5, M6 and M7 straps of their own, which join the mesh's M8. The
+mesh runs on over the macro row, so each macro is fed sideways along M8
+from the nearest bumps as well as along M9. The grid's layers are listed in
+the following table.
 
 ====== ========= ========= ============ ====================================
 Layer  Width     Pitch     Direction    Joins
 ====== ========= ========= ============ ====================================
 M1, M2 0.018 um  row       east-west    cell rails, to M5
-M5     0.120 um  5.4 um    north-south  M2 and M6; 1.08 um over macros
-M6     0.288 um  5.4 um    east-west    M5 and M7; 1.08 um over macros
+M5     0.120 um  5.4 um    north-south  M2 and M6; 1.08 um over register
+                                        files, 2.16 um over SRAMs
+M6     0.288 um  5.4 um    east-west    M5 and M7; 1.08 um over register
+                                        files, 2.16 um over SRAMs
 M7     0.544 um  5.4 um    north-south  M6 and M8; 2.7 um over macros
 M8     1.600 um  5.4 um    east-west    M7 and M9
 M9     1.600 um  5.4 um    north-south  the bumps
@@ -720,6 +724,17 @@ pitch, the two rails offset by half a pitch in each direction. Each bump is
 taken as a 16 um pad, which feeds its rail at every crossing of that
 rail's M8 and M9 straps under it. The static drop must stay within 3% a
 rail.
+
+Each register file draws 7.65 mW in the analysis: 6.15 mW from its Liberty
+view with the workload's activity, of which 5.93 mW is the energy that the
+view charges on every edge of both clock pins, accessed or not, and the
+specification's estimate of 1.5 mW on top. Each SRAM draws 5.1 mW, 3.1 mW
+from its view and the estimate of 2.0 mW. While the macros' own grids
+carried M8 straps, the mesh's M8 was cut over every macro and its halo, and
+a register file's whole current came up the M9 straps over it from the
+first M8 strap south of the row: the drop there read 3.76% (run 08). With
+the mesh's M8 running over the row it reads 1.5% (run 09), at cells near
+the north edge; the register files read under 5 mV.
 
 9 Clocks and timing plan
 ========================

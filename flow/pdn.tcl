@@ -42,21 +42,34 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Straps over the macros
 # ----------------------------------------------------------------------------
 
-# The macros bring their supplies up on M4, and the register files draw
-# about 8 mW each through a footprint 8.4 um wide. Dense M5 and M6 straps
-# and M7 and M8 straps of their own carry that current up to the M9 mesh;
-# with M5 and M6 at 5.4 um alone the drop at a register file read 17%, and
-# with M5 and M6 at 2.16 um, 4%. The halo keeps the grid clear of the
-# macros' signal pins.
-define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} -halo 3.0 -voltage_domains CORE
+# The macros bring their supplies up on M4 and get M5, M6 and M7 straps of
+# their own. The register files draw about 8 mW each through a footprint
+# 8.4 um wide, so their M5 and M6 straps are at 1.08 um; the SRAMs draw about
+# 5 mW over twice the width, and theirs at 2.16 um leave tracks for the
+# routes across the macro row. The macro grids carry no M8, so the mesh's M8
+# straps run on across the macro row and feed each macro sideways from the
+# nearest bumps. With M8 straps of their own, which cut the mesh's M8 over
+# every macro and its halo, a register file's current came up M9 from the
+# first M8 strap south of the row, and the drop there read 3.8%. The halo
+# keeps the grid clear of the macros' signal pins.
+define_pdn_grid -name register_files -macro -cells {fakeregfile.*} -halo 3.0 -voltage_domains CORE
 
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 1.000
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 1.000
-add_pdn_stripe -grid macros -layer M7 -width 0.544               -pitch 2.70 -offset 1.000
-add_pdn_stripe -grid macros -layer M8 -width 1.600               -pitch 5.40 -offset 1.000
+add_pdn_stripe -grid register_files -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 1.000
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 1.000
+add_pdn_stripe -grid register_files -layer M7 -width 0.544               -pitch 2.70 -offset 1.000
 
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.114
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8} -cut_pitch 0.114
+
+define_pdn_grid -name srams -macro -cells {fakeram.*} -halo 3.0 -voltage_domains CORE
+
+add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.000
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.000
+add_pdn_stripe -grid srams -layer M7 -width 0.544               -pitch 2.70 -offset 1.000
+
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch 0.114
