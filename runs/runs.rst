@@ -31,6 +31,10 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
                                                                                         grid rework
 08   53ef8a5  GDS, sign-off    +36.9      0         +0.1      9        0     22,283     RTL frozen at 21bab62; IR at the
                                                                                         register files open
+09   43176c1  GDS, IR          +23.5      0         +7.7      12       0     -          Mesh M8 across the macro row (IR
+                                                                                        1.52% and 1.58%); SRAM straps 2.16
+10   f64bd27  make signoff     +28.0      0         +7.2      12       0     22,463     SIGNOFF PASS from a clean checkout;
+                                                                                        11 of 11 own checks pass
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -39,4 +43,6 @@ sign-off's (``--only slack,electrical``); the others are the flow's. Run 06
 is the flow's extraction, and its sign-off run is recorded in part. Runs 07
 and 08 give sign-off's worst setup and hold over both modes and all
 corners, the gcell edges that global routing left over the adjusted
-capacity (no edge was short of tracks), and sign-off's DRC markers.
+capacity (no edge was short of tracks), and sign-off's DRC markers. Run 09
+gives the flow's figures of its chosen trial, whose layout run 10 rebuilt
+from a clean checkout; run 10 gives sign-off's figures, as runs 07 and 08.
