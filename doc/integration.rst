@@ -1,0 +1,433 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Thebe-IRD integration notes for the hand-off views
+.. ----------------------------------------------------------------------------
+
+===========================
+Thebe-IRD integration notes
+===========================
+
+1 Design
+========
+
+Thebe-IRD is one filter-intra and chroma-from-luma rate-distortion lane of an
+8K AV1 encoder, hardened as one flat ASAP7 block, ``thebe_ird``, with seven
+SRAM macros. Its core clock ``clk`` runs at 909 ps (1.10 GHz) and its APB
+clock ``pclk`` at 5 ns, asynchronous to it. The lane abuts the encoder's
+mode-decision controller on its south edge. Function, streams and registers
+are specified in the Thebe-IRD interface specification, and floorplan and
+clocking in the Thebe-IRD lane specification.
+
+These notes go with the hand-off views (section 9). Layout figures are those
+of run 10, which rebuilt the layout and the views of commit f64bd27 (RTL
+frozen at commit 21bab62) from a clean checkout with ``make signoff``.
+
+2 Outline and pins
+==================
+
+The die is a 2:1 rectangle of 307.80 x 156.06 um (48,035 um2) with its origin
+at the south-west corner, and the core is 303.48 x 151.74 um. The seven macros
+stand in a row along the north edge, and the cells fill the rest of the core
+at 59.8% utilization (run 10).
+
+Each signal pin is a 0.024 x 0.084 um shape on the die edge, centred on a
+routing track. The 260 stream pins are on the south edge in M5, in the
+controller's order, spread from 10 um inside each corner at a pitch of about
+1.11 um. The other 104 pins are on the west edge in M4, with clk at its
+middle. The pin-order file (``thebe_ird_pin_order.txt``) lists each pin with
+its edge, south pins from west to east and west pins from south to north, and
+never changes after the first layout. The groups are listed in the following
+table, with the pin centres of the views of run 10.
+
+============= ==== ===== ===== ============================================ ================
+Group         Pins Edge  Layer Order along the edge                         Centres (um)
+============= ==== ===== ===== ============================================ ================
+Handshakes    4    south M5    blk_valid, blk_ready, res_valid, res_ready   x 10.0 to 13.4
+Stream data   256  south M5    For each byte b from 0 to 15, blk_data[8b]   x 14.5 to 297.8
+                               to [8b+7], then res_data[8b] to [8b+7]
+Control, scan 20   west  M4    hold, rst_n, scan_en, test_mode, then        y 5.0 to 75.0
+                               scan_in[i] and scan_out[i] for i from 0 to 7
+Core clock    1    west  M4    clk                                          y 78.0
+APB           83   west  M4    pclk, presetn, apb_psel, apb_penable,        y 81.0 to 151.1
+                               apb_pwrite, apb_paddr[0] to [11],
+                               apb_pwdata[0] to [31], apb_prdata[0] to
+                               [31], apb_pready, apb_pslverr
+============= ==== ===== ===== ============================================ ================
+
+3 Layers and blockages
+======================
+
+Signals route on M1 to M7, and M8 and M9 carry only the supplies. Sign-off
+found no signal net above M7 (run 10). The LEF abstract blocks M1 to M7 over
+the whole die and shows the supply pins on M9.
+
+M8 is neither blocked nor a pin in the abstract, although it carries the mesh
+straps of the lane, 1.6 um wide and 2.7 um apart from y = 4.16 um to the
+north edge, over the macro row as well. The top must place an M8
+routing blockage over the outline, or keep any M8 of its own on the straps of
+the same net. Nor may the top route signals across the lane on M9, where
+1.1 um gaps separate the supply pins.
+
+4 Supply
+========
+
+4.1 Grid and supply pins
+------------------------
+
+The lane has one supply, VDD, and one ground, VSS. The cell rails on M1 and
+M2 join M5 and M6 straps, and M7 straps carry these up to a mesh of M8 and M9
+straps, 1.6 um wide at a pitch of 5.4 um for each rail. The macros bring
+their supplies up on M4 and have M5 to M7 straps of their own, which join
+the mesh's M8 over them. The supply
+pins are the 56 M9 straps of each rail, running from y = 2.151 um to
+153.909 um, with VDD centred at x = 6.86 + 5.4 k um and VSS at
+x = 4.16 + 5.4 k um for k from 0 to 55 (views of run 10).
+
+4.2 Feed points and IR drop
+---------------------------
+
+The static IR analysis assumes that the chip feeds each rail through
+microbumps on a 50 um grid, with VDD bumps at (25 + 50 i, 25 + 50 j) um and
+VSS bumps at (50 + 50 i, 50 + 50 j) um from the die origin. Each bump is taken
+as a 16 um pad that feeds its rail as an ideal supply at each crossing of the
+rail's M8 and M9 straps under it. That gives 162 feed points on VDD and 112
+on VSS, which ``scripts/bump_sources.py`` writes into the sign-off
+configuration from the final DEF. A chip whose bumps lie elsewhere must
+repeat the analysis with its own feed points. The drop in the bumps and the
+package adds to that of the lane, so the specification's 3% must be divided
+between the lane and the chip.
+
+The results of run 10 are listed in the following table.
+
+==== ================ ====================================== ==============
+Rail Worst drop       Location                               Macros
+==== ================ ====================================== ==============
+VDD  1.52% (10.6 mV)  Cells near the north edge, at (185.1,  At most 4.7 mV
+                      152.0) um, between the register files
+VSS  1.58% (11.1 mV)  The same cells, at (185.1, 152.3) um   At most 5.0 mV
+==== ================ ====================================== ==============
+
+Each register file draws 7.65 mW in the analysis through a footprint 8.4 um
+wide, 5.93 mW of it the energy that its Liberty view charges on every edge
+of both clock pins. The mesh's M8 runs over the macro row, so the current
+reaches each macro sideways from the nearest bumps.
+
+4.3 Power
+---------
+
+The specification estimates 2.0 mW for each 256x64 and 64x256 macro and
+1.5 mW for each 128x64, 13.0 mW for the seven. With the activity of the
+workload run at TT, the power check of run 10 counted 85.0 mW for the lane,
+of which 40.7 mW in the macros, 17.1 mW in the clock network, 16.0 mW in the
+registers and 11.2 mW in combinational cells. The macros' power comes from
+their Liberty views and these estimates, so the totals and the IR figures
+are estimates.
+
+5 Clocks
+========
+
+Both clocks enter on the west edge, and the lane holds its own clock trees.
+The clock uncertainty is 27 ps for setup and 8 ps for hold, and scan capture
+uses the functional mode. The modes are listed in the following table.
+
+===== ======= ================== ======= =========
+Mode  clk     pclk               scan_en test_mode
+===== ======= ================== ======= =========
+func  909 ps  5 ns, asynchronous 0       0
+shift 10 ns   10 ns, same edges  1       1
+===== ======= ================== ======= =========
+
+The constraints count port budgets from a reference register nearest the
+mean clock arrival. Its insertion delay from the clock pin, with 5% derates,
+comes from ``make check_liberty`` (views of run 10), the arrivals at all
+registers from ``make clock_report`` (run 10), and the largest distance of a
+port register from the mean from sign-off (run 10). The figures are listed
+in the following table, in ps.
+
+===== ====== ========= ========= ======== ======== ======== =========
+Clock Corner Reference Reference Register Register Register Port
+             late      early     minimum  mean     maximum  registers
+===== ====== ========= ========= ======== ======== ======== =========
+clk   SS     522.1     444.6     479.1    491.9    517.2    23.1
+clk   FF     290.1     248.6     263.3    275.5    295.5    20.0
+pclk  SS     129.3     107.6     125.0    130.6    140.5    9.8
+pclk  FF     65.4      56.1      63.6     67.8     73.2     5.5
+===== ====== ========= ========= ======== ======== ======== =========
+
+The specification's limit for the stream registers is 30 ps from the mean.
+The Liberty model carries the insertion delay as clock-tree path arcs
+(section 9.2), which the top's clock tree balances against.
+
+6 Port timing
+=============
+
+6.1 Budgets in the constraints
+-------------------------------------
+
+The functional constraints give each port an external delay against the mean
+clock arrival, as listed in the following table. An input arrives at most the
+maximum after the mean arrival, and an output must be valid the maximum
+before the next one. A BUFx2_ASAP7_75t_R drives each input.
+
+==================================== ===== ======== ======== =========
+Ports                                Clock Max (ps) Min (ps) Load (fF)
+==================================== ===== ======== ======== =========
+blk_valid, blk_data, res_ready       clk   360      0
+blk_ready, res_valid, res_data       clk   360      0        3
+hold                                 clk   450      0
+APB inputs (apb_psel to apb_pwdata)  pclk  2,500    0
+apb_prdata, apb_pready, apb_pslverr  pclk  2,500    0        10
+scan_in                              pclk  360      0 on clk
+scan_out                             clk   360      0        10
+==================================== ===== ======== ======== =========
+
+The scan inputs are budgeted on pclk for setup, because chains 6 and 7 start
+on APB flops, and on clk for hold. rst_n and presetn are asynchronous and
+reach only their synchronizers, within 909 ps of the pin, with no hold or
+removal check. The crossings between clk and pclk lie inside the lane and are
+bounded to 909 ps there. In the shift mode each port has 2,000 ps of the
+10 ns period.
+
+6.2 Budgets at the pins
+------------------------------
+
+A top that times the lane by its Liberty model counts from the edge at the
+lane's clk pin, with the neighbour's registers clocked one insertion delay
+later, like the reference register. An input budget therefore grows by the
+late insertion delay and an output budget shrinks by the early one, as listed
+in the following table in ps (views of run 10).
+
+============== ======== ======== ======== ========
+Ports          SS max   SS min   FF max   FF min
+============== ======== ======== ======== ========
+Stream inputs  882.1    444.6    650.1    248.6
+Stream outputs -84.6    -522.1   111.4    -290.1
+hold           972.1    444.6    740.1    248.6
+APB inputs     2,629.3  107.6    2,565.4  56.1
+APB outputs    2,392.4  -129.3   2,443.9  -65.4
+============== ======== ======== ======== ========
+
+``make check_liberty`` times the Liberty model as one cell in a top with these
+budgets, the same drivers and loads and 5% derates. Each port group meets
+its budgets at both corners, with the least slack at the APB inputs' hold at
+FF (8.8 ps) and the stream inputs' hold at FF (10.7 ps), and each group's
+worst slack lies within 3 ps of the block's own timing (views of run 10).
+
+6.3 Hold at the stream inputs
+-----------------------------
+
+The specification's minimum input delay of 0 ps means that the neighbour
+must not change blk_valid, blk_data or res_ready before the lane's mean clock
+arrival. The lane's own timing of the final layout leaves +9.2 ps of hold
+slack on that budget at FF (blk_data[93], run 10), and sign-off's worst hold
+slack anywhere is +7.2 ps at FF, on a scan input inside the lane. Counted
+from the rising edge at the lane's clk pin, the inputs must hold at least as
+long as listed in the following table. Each figure is the early insertion
+delay less the hold slack.
+
+====== ========= ==========================================
+Corner Hold (ps) Source
+====== ========= ==========================================
+SS     423.5     Lane timing, 444.6 less 21.1 (run 10)
+FF     239.4     Lane timing, 248.6 less 9.2 (run 10)
+====== ========= ==========================================
+
+The Liberty model asks for slightly less, 422.5 ps at SS and 237.9 ps at FF,
+because the top lumps the pin's load onto its driver, which slows the driver
+and flatters hold, so the figures of the table apply.
+
+6.4 Derates
+-----------
+
+The Liberty clock-to-output and clock-tree path arcs carry no OCV derate.
+They hold the nominal delays of their corner, while the setup and hold arcs
+already include the derates of the block. The top must apply the same 5%
+derates to the model, 0.95 early and 1.05 late on cell and net delays, as ``make
+check_liberty`` does. A derate of delays leaves the setup and hold arcs
+unchanged.
+
+7 Operation
+===========
+
+7.1 Streams, hold and stall
+---------------------------
+
+A beat moves on a rising edge of clk where valid and ready are both high.
+Valid must not depend on ready, and ``res_ready`` must never wait for input
+progress, because the stall lowers ``blk_ready`` while a result beat waits.
+The lane accepts one job of 14 beats every 96 unstalled cycles and returns a
+result of 26 beats. The tile scheduler's ``hold`` and the output handshake
+merge into one registered stall::
+
+    stall <= hold | (res_valid & ~res_ready)
+
+The whole pipeline holds from the edge after the stall register is set, and
+``blk_ready`` falls on the edge where it rises. A two-entry skid buffer keeps
+the beat produced before the stall acts, so no result is lost or repeated.
+Hold does not stop the APB slave or rate-table writes. ``scan_en`` and
+``test_mode`` must be held low in functional operation, because with
+``test_mode`` high the clock gates pass their clocks and the stall no longer
+holds the pipeline.
+
+7.2 Resets
+----------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-flop synchronizer and two more flops of its clock, so the clock
+must run while the reset is applied. The two resets are independent and can
+be asserted and released in any order.
+
+A core reset takes hold on the third rising clk edge after rst_n falls, and
+rst_n must stay low for at least two clk cycles. It drops every job and
+partly sent result, and ``blk_ready`` and ``res_valid`` rise at the earliest
+on the fifth edge after rst_n rises. The rate table keeps its contents, and
+RATE accesses end with PSLVERR meanwhile. Edges written by dropped jobs are
+not undone, so the controller restarts at the first block of a tile with
+both availability bits low. An APB reset leaves the core running and the
+table unchanged, except that a write in flight completes or not. The exact
+edges are given in the Thebe-IRD interface specification (section 5).
+
+7.3 Start-up and rate table
+---------------------------
+
+The rate table has no reset and must be written after power-up, in the
+following order:
+
+1. Run clk and pclk, and hold rst_n and presetn low.
+2. Release both resets, in either order.
+3. Read STATUS (0x080) until bit 1 reads 0, which shows that the core reset
+   has ended at the APB slave.
+4. Write the 32 RATE words at 0x000 to 0x07C. Word w holds entries 4w to
+   4w + 3 in bytes 0 to 3, as the Thebe-IRD lane specification (section
+   5.5) defines them.
+5. Read ID (0x084) if needed, which is 0x5448_0104 with K = 4.
+6. Send the first job, the first block of a tile.
+
+The slave inserts wait states while a RATE access crosses into the core. A
+write takes effect at once, so the table must be written only while STATUS
+bit 0 is low, with no job in the lane. Hold does not block table writes.
+
+8 Scan
+======
+
+Full scan uses eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. In
+the shift mode ``scan_en`` and ``test_mode`` are high, clk and pclk run on
+one 10 ns waveform, and the clock gates pass their clocks. The chains of
+run 10, stitched by location after placement, are listed in the following
+table.
+
+======= ============ ============================================== ========
+Chains  Flops        Content                                        Inverts
+======= ============ ============================================== ========
+0 to 5  4,036 each   clk flops                                      No
+6       4,036        29 pclk flops, a lockup latch, 4,007 clk flops No
+7       4,037        46 pclk flops, a lockup latch, 3,991 clk flops Yes
+======= ============ ============================================== ========
+
+The scan flop has only an inverted output, so a chain with an odd number of
+flops inverts. The lockup latches open on the falling edge of pclk, and the
+18 synchronizer flops stay out of the chains. ``make scan_sim`` flushed all
+eight chains of the final netlist on run 10. The rate table lies in the
+chains, so after scan test both resets are applied and the table rewritten.
+
+9 Views
+=======
+
+9.1 Contents
+------------
+
+``make final`` builds the layout, and ``make views`` builds the views from it
+into ``build/views/``, where two builds from one layout gave byte-identical
+files. The LEF, Liberty and SDC files name ``make views`` as their generator
+in their header. ``make update_views`` copies the LEF and Liberty files into
+``views/``, where sign-off holds them equal to the rebuilt ones. The views
+are listed in the following table (views of run 10).
+
+===================== ======================= ==========================================
+View                  File                    Content
+===================== ======================= ==========================================
+GDS                   thebe_ird.gds           Final layout from ``make final``
+LEF abstract          thebe_ird.lef           Outline, pins and blockages
+Liberty               thebe_ird_SS.lib        Functional timing model at SS
+Liberty               thebe_ird_FF.lib        Functional timing model at FF
+Netlist               thebe_ird.v             135,719 cells and 7 macros, no fill,
+                                              decap or tap cells
+Netlist with supplies thebe_ird_pg.v          282,950 cells and 7 macros, with supplies
+Parasitics            thebe_ird_SS.spef       144,551 nets, also as thebe_ird_FF.spef
+Constraints           thebe_ird_func.sdc      Functional mode, resolved on the layout
+Constraints           thebe_ird_shift.sdc     Shift mode, resolved on the layout
+Pin order             thebe_ird_pin_order.txt Copy of ``flow/pin_order.txt``
+Runs record           runs/                   Table of runs and the record of each
+===================== ======================= ==========================================
+
+The kit has no layout for the three macro masters, so the GDS holds
+fakeram_256x64, fakeram7_64x256 and fakeregfile_128x64 as empty cells of
+those names, which the chip's merge must fill. Sign-off's LVS took the
+macros as black boxes with their LEF pins. The kit's extraction rules hold a
+single model, so the SS and FF parasitics are identical, and the fast corner
+has no minimum RC of its own.
+
+The constraint files stand alone. They name one register near the mean
+arrival as the reference pin for both corners (u_fwd.u_store.luma_dq[735]
+for clk, u_apb.table_write_data[0] for pclk), and either corner can read
+them. Times are in ps.
+
+9.2 Liberty model
+-----------------
+
+Each Liberty file holds the lane as one cell at SS (0.63 V, 100 C) or FF
+(0.77 V, 0 C), written in a session with that corner alone, because a
+session with both gives the fast model the slow clock-to-output. The model
+comes from the functional constraints without the port driver, so each arc
+starts at the pin and the top counts its own driver once. A few values, at
+zero input transition and the smallest load of each table, are listed in the
+following table in ps (views of run 10).
+
+=========== ======================================= ============== ==============
+Pins        Arc                                     SS             FF
+=========== ======================================= ============== ==============
+clk         Insertion, rising edge, least to most   418.1 to 513.4 235.3 to 291.8
+clk         Minimum period                          885.5          594.7
+blk_data    Hold to clk                             299.7 to 435.8 194.2 to 251.2
+blk_ready   Clock-to-output, early to late          685.6 to 726.8 368.0 to 384.4
+res_data    Clock-to-output, early to late          596.0 to 717.7 322.2 to 387.2
+apb_prdata  Clock-to-output, early to late          223.1 to 260.8 113.4 to 129.5
+=========== ======================================= ============== ==============
+
+Each clock-to-output arc appears twice, and the group with an ``sdf_cond``
+holds the early delays. scan_en and test_mode have no arcs, because the
+functional mode holds them at 0, and apb_penable has none because the slave
+starts a transfer in its setup phase and never reads it. rst_n and presetn
+have setup arcs only. The model leaves out the bounds on the crossings
+between clk and pclk, which lie inside the lane and were signed off there
+(run 10). Its area attribute is the cell area of 27,283.1 um2, so the top
+takes the size of the lane from the LEF.
+
+9.3 Checks of the views
+-----------------------
+
+``make check_views`` runs two checks, and both passed on the views of run 10.
+``check_pins`` holds the LEF and final DEF pins to the pin-order file by
+edge, layer and order. ``check_liberty`` holds the worst slack of each port
+group in the Liberty model within 3 ps of the block's own timing. ``make
+check_views_bad`` shows each failing on its bad input.
+
+10 Open items
+=============
+
+The lane is signed off (run 10). The items that the chip's integration must
+allow for are listed in the following table.
+
+=================== ==================================================== ===========
+Item                Figure                                               Run
+=================== ==================================================== ===========
+Stream input hold   +9.2 ps at FF on the 0 ps minimum budget, in the     10
+                    lane's own timing (section 6.3)
+M8 in the abstract  Neither blocked nor a pin (section 3)                Views of 10
+Macro views         Typical timing views only, derated by 10% at SS and  10
+                    FF. Power and IR drop are estimates
+IR drop             1.58% of the specification's 3% in the lane, with    10
+                    ideal supplies at the assumed bumps (section 4.2)
+DRC                 Judged on 100 of the die's 496 windows. 95,044       10
+                    markers in 13 rules that stock blocks also break
+                    were not judged
+=================== ==================================================== ===========
