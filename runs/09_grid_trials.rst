@@ -109,6 +109,11 @@ f     d, register-file straps at 2.16 um           17     (229.1, 80.9) um, 102%
                                                           reconstruction's transpose
 g     f, routability-driven placement estimated    17     same as f
       by the global router
+h     c, placement density 0.56 in place of 0.62   3      (190.4, 143.6) um, 104%, over
+                                                          u_resid_b; 1 edge after the
+                                                          repair's incremental route
+i     h, register-file straps at 2.16 um           13     (30.8, 116.3) um, 104%, west
+                                                          edge
 ===== ============================================ ====== =================================
 
 The SRAM straps at 2.16 um took the overflow off the access channel beside
@@ -118,9 +123,13 @@ buffers (``u_rec.luma_transpose``), where each register is written by row
 and read by column, so that its nets run 20 to 40 um east to west at one
 height. Padding the transpose registers raised the utilization and moved
 the overflow to the west edge; the global router's estimate in placement
-changed nothing. Every trial routed with no violation in detailed routing
+changed nothing. A lower placement density (trial h, built after run 10
+had started) spread the transpose buffers and left 3 edges, all over
+u_resid_b's straps, with setup at +16.5 ps and hold at +6.5 ps before the
+routed repair; its IR drop and sign-off were not run, so the signed-off
+layout keeps 0.62. Every trial routed with no violation in detailed routing
 once the register files were on their access offsets. The overflow stays
-open, one track on each of about ten edges.
+open, one track on each of about ten edges in the signed-off layout.
 
 4 Timing of the trials
 ======================
