@@ -35,6 +35,7 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
                                                                                         1.52% and 1.58%); SRAM straps 2.16
 10   f64bd27  make signoff     +28.0      0         +7.2      12       0     22,463     SIGNOFF PASS from a clean checkout;
                                                                                         11 of 11 own checks pass
+11   f64bd27  Release          +28.0      0         +7.2      12       0     22,463     Release bars pass; tag v1.0
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
