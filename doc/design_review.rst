@@ -77,7 +77,7 @@ R22  A reset asserted just before a clock edge    serious  Each reset synchroniz
      reaches synchronous resets and the rate-              plain flops, and only their output drives    reset, apb
      table write enable untimed, half-writing a            synchronous logic
      table word
-R23  The macros' own M8 straps cut the mesh's M8  serious  Macro grids stop at M7 and the mesh's M8    Sign-off ir (run 09)
+R23  The macros' own M8 straps cut the mesh's M8  serious  Macro grids stop at M7 and the mesh's M8     Sign-off ir (runs 09 and 10)
      over the macro row, so each register file             runs over the row; SRAM straps at 2.16 um
      (7.65 mW, 5.93 of it charged on every clock
      edge) is fed up M9 from south of the row and
