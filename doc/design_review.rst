@@ -83,3 +83,51 @@ R23  The macros' own M8 straps cut the mesh's M8  serious  Macro grids stop at M
      edge) is fed up M9 from south of the row and
      drops 3.8%
 ==== ============================================ ======== ============================================ ==========================================
+
+2 Release 1.1 patch
+===================
+
+The patch of release 1.1 (lane specification, section 10) was reviewed by a
+reader who had no part in it, given the requirements, the lane and interface
+specifications and the patch. The reader worked stall, each reset alone in
+mid-traffic, scan shift and test_mode, hold at the macro pins, the enable's
+timing into the gate and equivalence, and simulated the top-level bench on
+the RTL with and without the patch. The findings are listed in the following
+table. Figures marked as a test case come from a one-branch timing case
+built from the kit's Liberty, since no layout of the patch existed then.
+
+==== ============================================ ======== ============================================ ==========================================
+ID   Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ==========================================
+R24  The wrapper's ICGx1 driving a macro clock    serious  The gate goes in front of the branch's last  ECO report (macro pin slew 31 to 33 ps
+     pin (25 fF) gives 289 ps of slew at SS                BUFx12f, which still drives the pin; the     at SS); sign-off electrical on the ECO
+     against the macro's 227 ps limit (test case)          register file's read pin gets a copy of the  layout
+                                                           buffer behind its own gate
+R25  The gate's delay moves the macro pin's clock serious  Each branch whose pins come later than the   ECO report (pins within 28 ps of the
+     later: hold at a macro input on a one-                registers' mean is moved up the register     mean); sign-off slack at SS and FF on the
+     inverter path goes from +6.6 to -65.2 ps at           tree while that brings it nearer the mean    ECO layout
+     FF (test case)
+R26  The gate needs 75 to 86 ps of enable setup   moderate None: the enable paths have far more slack   ECO report (gate enable slack 247 ps and
+     at SS against 50 ps for ce_in, and its clock          than the gate takes, as measured on the ECO  more at SS); sign-off slack
+     comes before the pin's                                layout
+R27  The locked unit benches of the wrappers and  minor    None: the locked benches may not change, and None: listed; make and CI run the
+     of the edge unit leave the new test_mode              neither is run by make or CI                 top-level bench, which drives test_mode
+     port open: two-state simulation reads 0 and
+     passes, four-state makes the macro clock X
+     while the enable is low
+R28  A rebuild of the layout from the patched RTL moderate None: release 1.1 is built as an ECO on the  None: stated in the lane specification,
+     would find no macro clock pins on the clock           1.0 database only                            section 10
+     net before the tree, so the macro branches
+     and their hold uncertainty would drop out
+==== ============================================ ======== ============================================ ==========================================
+
+No failing case was found for stall, either reset, scan shift or test_mode,
+or equivalence. Every bench run listed in design.json passed on both RTLs,
+and a trace of every port output, APB output, macro access and read-data
+change was identical in all 11 runs. A mutant whose subsampled-luma enable
+ignores the stall still passes the bench but changes 124 lines of the trace,
+so the comparison can fail. A directed side-by-side run of the patched and
+released wrappers (200,000 cycles, stall a quarter of the time, test_mode
+high one cycle in eight) found no difference. The equivalence tool was not
+run by the reviewer; sign-off's equiv check compares the ECO's netlist with
+the patched RTL's synthesis.

@@ -610,9 +610,10 @@ pclk   5 ns    APB slave, asynchronous to clk
 Every pipeline unit is clocked through its own clock gate, enabled while the
 stall is low or the core reset is applied. The gates are ICG cells of the kit
 behind the wrapper ``thebe_clock_gate``, with their test enable on
-``test_mode``. The macros, the rate table, the stall registers, the output
-register and skid buffer, and the input handshake are on the free-running
-clock.
+``test_mode``. The rate table, the stall registers, the output register and
+skid buffer, and the input handshake are on the free-running clock. In
+release 1.0 the macros are on it too. Release 1.1 clocks each macro port
+through a gate of its own (section 10).
 
 7.2 Resets
 ----------
@@ -769,3 +770,54 @@ Inverse DCT         One butterfly rank per stage                     +7.9 ps
 Ports               First and last stream flops beside their pins    10.3 ps of
                                                                      skew
 =================== ================================================ ==========
+
+10 Release 1.1: macro clock gates
+=================================
+
+10.1 Function
+-------------
+
+The macros' Liberty views charge clock energy on every edge of every clock
+pin, whether the port is accessed or not, and the port schedule of section
+2.3 accesses each line buffer in 6 cycles of 96 and the subsampled-luma
+macro in 2. Release 1.1 therefore clocks each of the nine macro ports
+through the clock-gate wrapper, enabled by the term that already drives the
+port's enable (request and not stall), with the test enable on test_mode.
+A gated port sees a rising edge exactly where the enable is high, which is
+where the ungated port acted, so every access, and the read data held
+between reads, is unchanged. The gates and their enables are listed in the
+following table.
+
+============================== ============ ====================================
+Gate                           Macro pin    Enable
+============================== ============ ====================================
+u_edge.u_line_y0.u_gate        clk          request and not stall (ce_in)
+u_edge.u_line_y1.u_gate        clk          request and not stall (ce_in)
+u_edge.u_line_cb.u_gate        clk          request and not stall (ce_in)
+u_edge.u_line_cr.u_gate        clk          request and not stall (ce_in)
+u_edge.u_sub.u_gate            clk          request and not stall (ce_in)
+u_resid_a.u_write_gate         wclk         write request and not stall (wen_in)
+u_resid_a.u_read_gate          rclk         read request and not stall (ren_in)
+u_resid_b.u_write_gate         wclk         write request and not stall (wen_in)
+u_resid_b.u_read_gate          rclk         read request and not stall (ren_in)
+============================== ============ ====================================
+
+The RTL of release 1.0 is frozen. The change is a patch (eco/) that make
+applies to a copy of it, and the layout is a functional ECO on the routed
+database of release 1.0, so that every cell of 1.0 keeps its place.
+
+10.2 Layout
+-----------
+
+Each macro hangs on a clock branch of its own (section 9): a trunk buffer
+beside a net of the register tree, and BUFx12f buffers beside the macro's
+clock pins. A macro pin is a 25 fF load, which an ICGx1 drives with about
+290 ps of slew at SS against the macro's 227 ps limit, so the gate goes in
+front of the branch's last buffer, which still drives the pin. The register
+file's two pins shared that buffer, so the read pin gets a copy of it behind
+its own gate. The gate adds its delay to the branch, so each branch whose
+pins then come later than the registers' mean arrival is moved up the
+register tree, one buffer level at a time, while that brings its latest pin
+nearer the mean. The gates are placed beside the last buffers in room made
+by taking out fill cells, with every other cell locked, and only the edited
+nets are routed again.
