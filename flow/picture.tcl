@@ -11,7 +11,11 @@ read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins only. The supply straps would cover everything at
 # this size.
-save_image -width 800 \
+set area {}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -width 800 {*}$area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
