@@ -841,7 +841,7 @@ ci_eco_bench: $(ECO_RTL)
 # ----------------------------------------------------------------------------
 
 # The whole layout, and the macro row's south edge where the gates stand
-ECO_PICTURE_AREA := 80 140 215 156
+ECO_PICTURE_AREA := 78 118 218 156
 
 eco_picture: runs/img/eco1_final.png runs/img/eco1_gates.png
 

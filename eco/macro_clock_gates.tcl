@@ -305,14 +305,19 @@ dict for {macro_name branch} $branches {
 # Enables
 # ----------------------------------------------------------------------------
 
-# An enable that reached the macro pin alone now also runs to its gates, and
-# on the shared write enable of the register files that took the slew at the
-# gates over the limit. Each enable therefore feeds its gates through a
-# buffer beside its driver, so that the 1.0 net keeps its load.
+# An enable that reached the macro pin alone now also runs to its gates. On
+# the register files' shared write enable, driven by a NOR2x1 across 60 um,
+# any load added at the driver took its slew over the limit. Each enable
+# therefore drives only a BUFx4f beside it, and the buffer drives the macro
+# pins and the gates.
 set enables {}
 foreach {macro_name clock_pin enable_pin gate_name gated_name} $gates {
-  set net [[[$block findInst $gate_name] findITerm ENA] getNet]
-  dict lappend enables [$net getName] [get_pins $gate_name/ENA]
+  set net_name [[[[$block findInst $gate_name] findITerm ENA] getNet] getName]
+  dict lappend enables $net_name [get_pins $gate_name/ENA]
+  set macro_pin [get_pins $macro_name/$enable_pin]
+  if {$macro_pin ni [dict get $enables $net_name]} {
+    dict lappend enables $net_name $macro_pin
+  }
 }
 set index 0
 dict for {net_name pins} $enables {
