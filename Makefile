@@ -670,10 +670,11 @@ xcheck_final:
 slvt_final:
 	$(MAKE) --no-print-directory slvt SLVT_LAYOUT=$(RESULTS)/6_final.def
 
-# The layouts and views of both releases are built first, alone, so that the
-# command and the checks take them as they stand. Every step runs even after
+# The layouts, views and the patched RTL's synthesis of both releases are
+# built first, alone, so that the command and the checks take them as they
+# stand. Every step runs even after
 # one has failed, and the last lines give the verdict of each release.
-signoff: views eco_views
+signoff: views eco_synth eco_views
 	@rm -rf build/signoff/steps build/signoff/$(ECO_NAME)
 	@mkdir -p build/signoff/steps build/signoff/$(ECO_NAME)/steps
 	@$(MAKE) --no-print-directory ci_step CI_DIR=build/signoff STEP=signoff_run KEEP=$(RESULTS)/6_final.gds || true
@@ -808,7 +809,8 @@ ECO_SIGNOFF_DIR     := build/signoff/$(DESIGN)_$(ECO_NAME)
 ECO_CHECKS_DIR      := build/checks_$(ECO_NAME)
 ECO_CHECK_VIEWS_DIR := build/check_views_$(ECO_NAME)
 ECO_KEEP            := $(RESULTS)/3_place.def $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
-                       $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_VIEWS_ALL)
+                       $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_SYNTH_DIR)/synchronizers.txt $(ECO_RTL) \
+                       $(ECO_DIR)/design.json $(ECO_VIEWS_ALL)
 
 # The checks of 1.0, each pointed at the ECO's layout, views, RTL and
 # sign-off extraction
