@@ -17,9 +17,12 @@ mode-decision controller on its south edge. Function, streams and registers
 are specified in the Thebe-IRD interface specification, and floorplan and
 clocking in the Thebe-IRD lane specification.
 
-These notes go with the hand-off views (section 9). Layout figures are those
-of run 10, which rebuilt the layout and the views of commit f64bd27 (RTL
-frozen at commit 21bab62) from a clean checkout with ``make signoff``.
+These notes go with the hand-off views of release 1.0 (section 9). Layout
+figures are those of run 10, which rebuilt the layout and the views of
+commit f64bd27 (RTL frozen at commit 21bab62) from a clean checkout with
+``make signoff``. Release 1.1 gates the macros' clocks to save power, as an
+ECO on the routed layout of 1.0; section 11 gives what changes for the
+chip.
 
 2 Outline and pins
 ==================
@@ -431,3 +434,58 @@ DRC                 Judged on 100 of the die's 496 windows. 95,044       10
                     markers in 13 rules that stock blocks also break
                     were not judged
 =================== ==================================================== ===========
+
+11 Release 1.1
+==============
+
+11.1 Changes
+------------
+
+Release 1.1 clocks each of the nine macro ports through a clock gate
+enabled by the port's own access term (lane specification, section 10).
+It was made as an ECO on the routed database of release 1.0: the RTL of
+1.0 stays frozen, make applies the patch to a copy of it, and every cell of
+1.0 keeps its place (sign-off's frozen check: ports, pins, pin order,
+outline and placement unchanged, 18 cells added, none moved or removed;
+run 13). Ports, pin order, outline, layers, supply pins and the LEF
+abstract are the same as in 1.0, so a top built for 1.0 takes 1.1 without
+change. Operation at the ports is unchanged, cycle for cycle.
+
+11.2 Power and clocks
+---------------------
+
+With the workload's activity at TT, the power check of run 13 counted
+63.0 mW for the lane against 85.0 mW for 1.0. The saving is clock energy
+of the macros, which their Liberty views charge on every edge of a clock
+pin. The macros' share is listed in the following table, in mW; each
+figure includes the specification's estimate (2.0 mW for each 256x64 and
+64x256 macro, 1.5 mW for each 128x64), so the figures are estimates.
+
+======================= ========== ==========
+Macro                   1.0        1.1
+======================= ========== ==========
+u_edge.u_line_y0        5.09       2.21
+u_edge.u_line_y1        5.09       2.21
+u_edge.u_line_cb        5.09       2.24
+u_edge.u_line_cr        5.09       2.24
+u_edge.u_sub            5.09       2.18
+u_resid_a               7.65       3.92
+u_resid_b               7.64       3.91
+All seven               40.74      18.91
+======================= ========== ==========
+
+The gates moved the macros' clock pins at SS from 440.9 to 514.6 ps (1.0)
+to 477.7 to 518.8 ps (1.1), against a register mean of 492.0 ps, and the
+largest distance of a stream register from the mean fell from 23.1 to
+18.0 ps (clock report, run 13). The registers' arrivals and the port
+budgets of section 6 are otherwise those of 1.0.
+
+11.3 Views
+----------
+
+``make eco`` builds the layout of 1.1 and ``make eco_views`` its views
+into ``build/views_eco1/``, with the same files and generators as section
+9. The LEF and Liberty views of 1.1 are committed under ``views/1.1/``,
+beside those of 1.0, and the 1.1 sign-off configuration
+(``signoff/thebe_ird_eco1.toml``) holds them equal to the rebuilt ones. The
+LEF is identical to that of 1.0.

@@ -36,6 +36,12 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
 10   f64bd27  make signoff     +28.0      0         +7.2      12       0     22,463     SIGNOFF PASS from a clean checkout;
                                                                                         11 of 11 own checks pass
 11   f64bd27  Release          +28.0      0         +7.2      12       0     22,463     Release bars pass; tag v1.0
+12   5c651e9  ECO, flow        +23.5      0         +7.7      -        0     -          Gate in front of each macro
+                                                                                        branch's last buffer; taps moved
+                                                                                        up the tree; enables buffered
+13   5c651e9  Sign-off 1.0 and +28.0      0         +7.2      12       0     22,467     1.0 and 1.1 SIGNOFF PASS, own
+              1.1                                                                       checks 11 of 11 each; 1.1 at
+                                                                                        63.0 mW against 85.0
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -47,3 +53,6 @@ corners, the gcell edges that global routing left over the adjusted
 capacity (no edge was short of tracks), and sign-off's DRC markers. Run 09
 gives the flow's figures of its chosen trial, whose layout run 10 rebuilt
 from a clean checkout; run 10 gives sign-off's figures, as runs 07 and 08.
+Run 12 gives the flow's figures of the chosen ECO (the ECO reroutes only
+its own nets, so global routing was not rerun as a whole), and run 13 the
+sign-off figures of release 1.1, whose 1.0 figures equal run 10's.

@@ -14,3 +14,18 @@ thebe_ird,setup_slack_ns,0.028046
 thebe_ird,synth_cells,106208
 thebe_ird,timed_endpoints,138844
 thebe_ird,wire_length_um,875512
+thebe_ird_eco1,bench_block_interval_cycles,96
+thebe_ird_eco1,bench_cycles,25511
+thebe_ird_eco1,cell_area_um2,22467.1
+thebe_ird_eco1,core_area_um2,46050.1
+thebe_ird_eco1,die_area_um2,48035.3
+thebe_ird_eco1,excepted_endpoints,3285
+thebe_ird_eco1,exceptions,13
+thebe_ird_eco1,hold_slack_ns,0.007239
+thebe_ird_eco1,max_delays_ns,0.909
+thebe_ird_eco1,period_ns,0.909
+thebe_ird_eco1,power_mw,63.0279
+thebe_ird_eco1,setup_slack_ns,0.028047
+thebe_ird_eco1,synth_cells,106131
+thebe_ird_eco1,timed_endpoints,138862
+thebe_ird_eco1,wire_length_um,875596
