@@ -103,12 +103,12 @@ R24  The wrapper's ICGx1 driving a macro clock    serious  The gate goes in fron
      pin (25 fF) gives 289 ps of slew at SS                BUFx12f, which still drives the pin; the     at SS); sign-off electrical on the ECO
      against the macro's 227 ps limit (test case)          register file's read pin gets a copy of the  layout
                                                            buffer behind its own gate
-R25  The gate's delay moves the macro pin's clock serious  Each branch whose pins come later than the   ECO report (pins within 28 ps of the
+R25  The gate's delay moves the macro pin's clock serious  Each branch whose pins come later than the   Clock report (pins within 27 ps of the
      later: hold at a macro input on a one-                registers' mean is moved up the register     mean); sign-off slack at SS and FF on the
      inverter path goes from +6.6 to -65.2 ps at           tree while that brings it nearer the mean    ECO layout
      FF (test case)
-R26  The gate needs 75 to 86 ps of enable setup   moderate None: the enable paths have far more slack   ECO report (gate enable slack 247 ps and
-     at SS against 50 ps for ce_in, and its clock          than the gate takes, as measured on the ECO  more at SS); sign-off slack
+R26  The gate needs 75 to 86 ps of enable setup   moderate None: the enable paths have far more slack   ECO report (gate enable slack 266 ps and
+     at SS against 50 ps for ce_in, and its clock          than the gate takes, as measured on the ECO  more at SS); sign-off slack (run 13)
      comes before the pin's                                layout
 R27  The locked unit benches of the wrappers and  minor    None: the locked benches may not change, and None: listed; make and CI run the
      of the edge unit leave the new test_mode              neither is run by make or CI                 top-level bench, which drives test_mode

@@ -818,6 +818,15 @@ file's two pins shared that buffer, so the read pin gets a copy of it behind
 its own gate. The gate adds its delay to the branch, so each branch whose
 pins then come later than the registers' mean arrival is moved up the
 register tree, one buffer level at a time, while that brings its latest pin
-nearer the mean. The gates are placed beside the last buffers in room made
-by taking out fill cells, with every other cell locked, and only the edited
-nets are routed again.
+nearer the mean. Each enable drives a BUFx4f beside its driver, which
+drives the macro pins and the gates, because the register files' shared
+write enable, a NOR2x1 across 60 um, took any added load over the slew
+limit. The new cells are placed beside their drivers and branches with
+every cell of 1.0 locked, the fill is taken out and put back, and only the
+edited nets are routed again.
+
+The flow's clock hooks look for the macro clock pins on the clock port's
+net before the tree is built. With the patch they sit behind the gates, so
+a layout built afresh from the patched RTL would lose the macro branches
+and their hold margin. Release 1.1 is therefore built only as the ECO on
+the database of 1.0.

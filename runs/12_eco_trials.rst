@@ -12,7 +12,7 @@ with an empty build folder; its DEF and LEF came out as in run 10, and a
 whole sign-off of it (``signoff run signoff/thebe_ird.toml -j 6``, 88
 minutes) gave ``SIGNOFF PASS thebe_ird: 30 passed`` with run 10's figures
 (setup +28.0 ps, hold +7.2 ps, 84.98 mW). The ECO script then ran on its
-routed database in four trials. Arrivals in this record are at SS, midway
+routed database in five trials. Arrivals in this record are at SS, midway
 between early and late as the registers' mean is taken, from the router's
 extraction unless sign-off is named; the router reads about 3.5 ps lower
 than sign-off's extraction.
@@ -68,35 +68,41 @@ b     Gate in front of the last buffer, which still  Power 50.0 mW of instances 
 c     As b, arrivals taken midway as the mean is,    Pins -15.2 to +27.8 ps from the mean (1.0:
       and a level judged by its load nearest the     -52.8 to +20.3); Y0 and Y1 moved up one level
       trunk
-d     As c, each enable feeding its gates through a  Chosen: pins as c, gate enable slack 205 ps or
-      BUFx4f beside its driver                       more at SS
+d     As c, each enable feeding its gates through a  Sign-off electrical failed at that buffer's
+      BUFx4f beside its driver                       input on the register files' write enable
+                                                     (321.5 ps against 320); slack passed
+e     As d, the buffer driving the macro pins as     Chosen (commit 5c651e9): slew at the enable
+      well, so that the driver sees only the buffer  drivers 42 ps or less, gate enable slack
+                                                     266 ps or more at SS
 ===== ============================================== ==============================================
 
 Trial b's electrical and hold figures come from ``signoff run
 signoff/thebe_ird_eco1.toml --only power,slack,clocks,electrical``; its
 power figure is the sum of the check's instance table plus the
-specification's macro estimates (13 mW), as sign-off adds them. A hold
-repair stage at FF was also tried after trial d. The router's hold repair
+specification's macro estimates (13 mW), as sign-off adds them. Trial d's
+come from a whole sign-off run, stopped after the electrical failure. A
+hold repair stage at FF was also tried on trial d. The router's hold repair
 padded 2,780 endpoints that already met hold, and its own timing read
-+7.7 ps of hold at FF before any repair, so the stage was left out.
++7.7 ps of hold at FF before any repair, so the stage was left out; the
+whole sign-off of trials d and e found hold met.
 
 3 Chosen ECO
 ============
 
-The arrivals of trial d's macro pins are listed in the following table, in
+The arrivals of trial e's macro pins are listed in the following table, in
 ps at SS.
 
 =================== ========= ======== ========= ========
 Macro pin           1.0       Offset   1.1       Offset
 =================== ========= ======== ========= ========
-u_line_y0 clk       506.0     +17.6    493.9     +5.5
-u_line_y1 clk       508.7     +20.3    494.8     +6.4
+u_line_y0 clk       506.0     +17.6    494.0     +5.6
+u_line_y1 clk       508.7     +20.3    494.5     +6.1
 u_line_cb clk       454.0     -34.4    496.9     +8.5
 u_line_cr clk       435.6     -52.8    472.7     -15.7
 u_sub clk           484.2     -4.2     514.0     +25.6
 u_resid_a wclk      488.8     +0.4     509.0     +20.6
 u_resid_a rclk      488.8     +0.4     510.0     +21.6
-u_resid_b wclk      489.8     +1.4     509.5     +21.1
+u_resid_b wclk      489.8     +1.4     509.6     +21.2
 u_resid_b rclk      489.8     +1.4     511.4     +23.0
 =================== ========= ======== ========= ========
 
@@ -104,5 +110,5 @@ The pins now spread over 41 ps (73 ps in 1.0) and stay within 26 ps of the
 mean. The ECO added 18 cells (9 gates, 2 buffer copies, 7 enable buffers),
 took out and put back the fill, and routed 39 nets again with no router
 DRC marker left. The router's own timing read setup +23.5 ps at SS as
-before the ECO. Not checked in this run: the whole sign-off of trial d,
+before the ECO. Not checked in this run: the whole sign-off of trial e,
 which is run 13.

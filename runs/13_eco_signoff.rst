@@ -7,7 +7,7 @@ Run 13: sign-off of releases 1.0 and 1.1
 ====================================================
 
 The layout of release 1.0 was rebuilt from commit 658b882 in an empty build
-folder (run 12), and the ECO of release 1.1 (trial d of run 12, commit
+folder (run 12), and the ECO of release 1.1 (trial e of run 12, commit
 5c651e9) ran on its routed database. Both were signed off on that one
 build, with the steps that ``make signoff`` runs, one after the other:
 
