@@ -489,3 +489,15 @@ into ``build/views_eco1/``, with the same files and generators as section
 beside those of 1.0, and the 1.1 sign-off configuration
 (``signoff/thebe_ird_eco1.toml``) holds them equal to the rebuilt ones. The
 LEF is identical to that of 1.0.
+
+11.4 Port timing
+----------------
+
+The budgets of section 6 hold for 1.1. Its constraint files name
+u_fwd.u_store.current_dq[1140] as the clk reference register, the one
+nearest the mean arrival of its layout, and u_apb.table_write_data[0] for
+pclk, as in 1.0. ``make check_liberty`` on the 1.1 views gave the port
+slacks of 1.0 within 7.2 ps at FF, the hold input's setup slack being the
+one that moved (245.9 ps against 253.1 ps), and the stream inputs' hold at
+FF is +9.2 ps, as in 1.0. The open items of section 10 stand for 1.1, with
+its IR drop at 0.89% (run 13).
