@@ -35,6 +35,16 @@ the figures rather than comparing them.
 1 ECO
 =====
 
+The layout of release 1.1 is shown below, whole and at the macro row's
+south edge, where the gates stand beside the macros' clock buffers (cells,
+macros, pins and signal wires; supply straps left out).
+
+.. image:: img/eco1_final.png
+   :width: 480
+
+.. image:: img/eco1_gates.png
+   :width: 480
+
 Sign-off's frozen check compared the final layout of 1.1 with the DEF of
 1.0 and found ports, pins, pin order, outline and placement unchanged (0
 changes each). Its figures: 18 cells added, 0 removed, 0 resized, 0 moved,
