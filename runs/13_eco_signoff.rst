@@ -133,6 +133,5 @@ at clock buffers of the register tree. DRC was clean on the windows
 sign-off judges (95,042 stock markers in rules that stock blocks also break
 were not judged, 95,044 on 1.0). Router violations: 0.
 
-Not run in this run: the release bars on 1.1 (run 14), and ``make
-signoff`` as one command from a clean checkout (the README gives its
-state).
+Not run in this run: ``make signoff`` as one command from a clean
+checkout (run 14), and the release bars on 1.1 (run 15).
