@@ -451,6 +451,10 @@ run 13). Ports, pin order, outline, layers, supply pins and the LEF
 abstract are the same as in 1.0, so a top built for 1.0 takes 1.1 without
 change. Operation at the ports is unchanged, cycle for cycle.
 
+Release 1.1 passed sign-off with the release bars on its own
+configuration (run 15), on the same build and with the same figures as
+run 13.
+
 11.2 Power and clocks
 ---------------------
 

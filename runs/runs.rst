@@ -44,6 +44,7 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
                                                                                         63.0 mW against 85.0
 14   62d5800  make signoff,    +28.0      0         +7.2      12       0     22,467     Clean checkout repeats run 13 on
               1.0 and 1.1                                                               both; own checks 11 of 11 each
+15   df5f3ee  Release 1.1      +28.0      0         +7.2      12       0     22,467     Release bars pass on 1.1; tag v1.1
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -59,4 +60,5 @@ Run 12 gives the flow's figures of the chosen ECO (the ECO reroutes only
 its own nets, so global routing was not rerun as a whole), and run 13 the
 sign-off figures of release 1.1, whose 1.0 figures equal run 10's. Run 14
 repeats run 13's figures from a clean checkout; its slack, overflow and DRC
-are equal on 1.0 and 1.1, and its area is that of 1.1 (1.0: 22,463).
+are equal on 1.0 and 1.1, and its area is that of 1.1 (1.0: 22,463). Run
+15 gives run 13's figures of 1.1 again, as sign-off's release run.
