@@ -2,9 +2,9 @@
 .. 14_clean_make_signoff.rst  make signoff of both releases from a clean checkout
 .. ----------------------------------------------------------------------------
 
-====================================================
+=====================================================
 Run 14: make signoff of both releases, clean checkout
-====================================================
+=====================================================
 
 Commit 62d5800 was cloned into an empty folder, with build/ linked to an
 empty folder, and ``make signoff`` ran there as one command from 13:20 to
