@@ -506,6 +506,70 @@ checks_bad: $(SCAN_DIR)/$(DESIGN).v
 	grep "FLOORPLAN CHECK FAIL" $(CHECKS_DIR)/bad/floorplan.log
 
 # ----------------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------------
+
+UNIT_RUN        := tools/unit.sh
+UNIT_DIR        ?= $(CHECKS_DIR)/unit
+UNIT_RTL        ?= $(RTL)
+UNIT_SOURCES     = $(UNIT_RTL) $(sort $(wildcard models/*.sv))
+UNIT_BENCHES    := apb cfl clock_gate ctrl dec edge fwd out pred ram rec
+UNIT_ALPHAS     := $(shell sed -n 's/^ *localparam int ALPHAS *= *\([0-9]*\);.*/\1/p' rtl/thebe_pkg.sv)
+UNIT_PLAIN      := apb clock_gate ctrl dec edge out ram
+
+.PHONY: unit unit_bad $(addprefix unit_,$(UNIT_BENCHES))
+
+# Every bench runs even after one has failed
+unit:
+	@rm -rf $(UNIT_DIR)
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  if $(MAKE) --no-print-directory unit_$$bench > $(UNIT_DIR)/$$bench.out 2>&1; then \
+	    echo "PASS  $$bench"; \
+	  else \
+	    echo "FAIL  $$bench"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "unit benches: $$(($(words $(UNIT_BENCHES)) - failed)) of $(words $(UNIT_BENCHES)) passed"; \
+	test $$failed -eq 0
+
+$(addprefix unit_,$(UNIT_PLAIN)): unit_%:
+	$(UNIT_RUN) $(UNIT_DIR)/$*/sim.log tb/unit/thebe_$*_tb.sv $(UNIT_SOURCES)
+
+# The CfL bench is built at the lane's K
+unit_cfl:
+	mkdir -p $(UNIT_DIR)/cfl
+	$(PYTHON) tb/unit/thebe_cfl_vectors.py --alphas $(UNIT_ALPHAS) --out $(UNIT_DIR)/cfl/vectors.hex
+	$(UNIT_RUN) $(UNIT_DIR)/cfl/sim.log tb/unit/thebe_cfl_tb.sv -GALPHA_COUNT=$(UNIT_ALPHAS) \
+	  +vectors=vectors.hex $(UNIT_SOURCES)
+
+unit_fwd:
+	$(PYTHON) tb/unit/thebe_fwd_vectors.py --out $(UNIT_DIR)/fwd
+	$(UNIT_RUN) $(UNIT_DIR)/fwd/sim.log tb/unit/thebe_fwd_tb.sv +vectors=thebe_fwd_vectors.hex $(UNIT_SOURCES)
+
+unit_pred:
+	$(PYTHON) tb/unit/thebe_pred_vectors.py --out $(UNIT_DIR)/pred
+	$(UNIT_RUN) $(UNIT_DIR)/pred/sim.log tb/unit/thebe_pred_tb.sv $(UNIT_SOURCES)
+
+unit_rec:
+	mkdir -p $(UNIT_DIR)/rec
+	$(PYTHON) tb/unit/thebe_rec_vectors.py --output $(UNIT_DIR)/rec
+	$(UNIT_RUN) $(UNIT_DIR)/rec/sim.log tb/unit/thebe_rec_tb.sv $(UNIT_SOURCES)
+
+# A wrong expected value in the CfL vectors, and a fault that the edge bench
+# injects into its own model, must both fail
+unit_bad:
+	rm -rf $(UNIT_DIR)/bad
+	mkdir -p $(UNIT_DIR)/bad/cfl
+	$(PYTHON) tb/unit/thebe_cfl_vectors.py --alphas $(UNIT_ALPHAS) --corrupt 7 --out $(UNIT_DIR)/bad/cfl/vectors.hex
+	! $(UNIT_RUN) $(UNIT_DIR)/bad/cfl/sim.log tb/unit/thebe_cfl_tb.sv -GALPHA_COUNT=$(UNIT_ALPHAS) \
+	  +vectors=vectors.hex $(UNIT_SOURCES)
+	! $(UNIT_RUN) $(UNIT_DIR)/bad/edge/sim.log tb/unit/thebe_edge_tb.sv +inject=3 $(UNIT_SOURCES)
+	grep -q "^FAIL thebe_edge_tb" $(UNIT_DIR)/bad/edge/sim.log
+
+# ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints
 # ----------------------------------------------------------------------------
 
@@ -734,7 +798,7 @@ $(STAMPS)/eco_rtl.hash: $(STAMP_INPUTS_eco_rtl)
 $(STAMPS)/eco_synth.hash: $(STAMP_INPUTS_eco_synth)
 $(STAMPS)/eco_layout.hash: $(STAMP_INPUTS_eco_layout)
 
-.PHONY: eco_rtl eco_synth eco eco_views
+.PHONY: eco_rtl eco_unit eco_synth eco eco_views
 
 eco_rtl: $(ECO_RTL)
 
@@ -744,6 +808,10 @@ $(ECO_RTL) $(ECO_DIR)/design.json &: $(STAMPS)/eco_rtl.hash
 	cp -r rtl $(ECO_DIR)/
 	patch -s -d $(ECO_DIR) -p1 < $(ECO_PATCH)
 	sed 's|"rtl/|"$(ECO_DIR)/rtl/|' design.json > $(ECO_DIR)/design.json
+
+# The unit benches on the patched copy
+eco_unit: $(ECO_RTL)
+	$(MAKE) --no-print-directory unit UNIT_RTL="$(ECO_RTL)" UNIT_DIR=$(ECO_DIR)/unit
 
 # The patched RTL runs through the same synthesis, for the equivalence of
 # the ECO's netlist
