@@ -110,10 +110,10 @@ R25  The gate's delay moves the macro pin's clock serious  Each branch whose pin
 R26  The gate needs 75 to 86 ps of enable setup   moderate None: the enable paths have far more slack   ECO report (gate enable slack 266 ps and
      at SS against 50 ps for ce_in, and its clock          than the gate takes, as measured on the ECO  more at SS); sign-off slack (run 13)
      comes before the pin's                                layout
-R27  The locked unit benches of the wrappers and  minor    None: the locked benches may not change, and None: listed; make and CI run the
-     of the edge unit leave the new test_mode              neither is run by make or CI                 top-level bench, which drives test_mode
-     port open: two-state simulation reads 0 and
-     passes, four-state makes the macro clock X
+R27  The locked unit benches of the wrappers and  minor    None: the locked benches may not change      ``make eco_unit``: both benches pass on
+     of the edge unit leave the new test_mode                                                           the patched copy with test_mode open, in
+     port open: two-state simulation reads 0 and                                                        four states (run 16); make and CI run the
+     passes, four-state makes the macro clock X                                                         top-level bench, which drives test_mode
      while the enable is low
 R28  A rebuild of the layout from the patched RTL moderate None: release 1.1 is built as an ECO on the  None: stated in the lane specification,
      would find no macro clock pins on the clock           1.0 database only                            section 10

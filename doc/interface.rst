@@ -191,7 +191,11 @@ reads 0 and RATE accesses are served.
 
 An APB reset (``presetn`` low) leaves the core running and the rate table
 unchanged, except that a table write in flight either completes or not. The
-first APB access after the reset ends is served normally.
+APB reset reaches the slave through its own synchronizer and two plain
+flops of pclk, so it takes hold on the third rising edge of pclk after
+``presetn`` falls and lets go on the fifth rising edge after it rises. An
+access still selected may end on the first two edges. The first APB access
+after the reset ends is served normally.
 
 6 APB registers
 ===============

@@ -45,6 +45,9 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
 14   62d5800  make signoff,    +28.0      0         +7.2      12       0     22,467     Clean checkout repeats run 13 on
               1.0 and 1.1                                                               both; own checks 11 of 11 each
 15   df5f3ee  Release 1.1      +28.0      0         +7.2      12       0     22,467     Release bars pass on 1.1; tag v1.1
+16   382d838  Unit benches     -          -         -         -        -     -          9 of 11 unit benches pass on both
+                                                                                        RTLs; ctrl and apb expect the old
+                                                                                        reset timing
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
