@@ -26,7 +26,7 @@ took between 1 s and 372 s (scan simulation on the final netlist).
 
 The sign-off command records the SHA-256 of every input in its report. The
 two reports of this run were compared with those of run 13 with a short
-script, run by hand. Every input is equal except the two GDS files: the
+script outside make. Every input is equal except the two GDS files: the
 DEFs, synthesis netlists, views (LEF, Liberty SS and FF) and patched RTL of
 both releases are byte-identical. The two GDS files have the same size in
 each release, and a record-by-record comparison found differences only in
