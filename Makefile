@@ -196,7 +196,7 @@ EQUIV_DIR       := build/equiv
 CI_DIR          := build/ci
 PLACED_DEF      := $(RESULTS)/3_place.def
 
-.PHONY: model bench check_placed equiv ci ci_step ci_function ci_checks ci_eco_bench ci_early
+.PHONY: model bench check_placed equiv ci ci_step ci_function ci_checks ci_early
 
 model:
 	$(PYTHON) model/make_cases.py --out tests/cases
@@ -303,7 +303,6 @@ ci:
 	@mkdir -p $(CI_DIR)/steps
 	@$(MAKE) --no-print-directory ci_step STEP=ci_function & \
 	$(MAKE) --no-print-directory ci_step STEP=ci_checks & \
-	$(MAKE) --no-print-directory ci_step STEP=ci_eco_bench & \
 	if $(MAKE) --no-print-directory ci_step STEP=place; then \
 	  for step in $(CI_LAYOUT_STEPS); do \
 	    $(MAKE) --no-print-directory ci_step STEP=$$step KEEP=$(PLACED_DEF) & \
@@ -316,7 +315,7 @@ ci:
 	wait
 	@passed=$$(cat $(CI_DIR)/steps/* | grep -c '^PASS'); failed=$$(cat $(CI_DIR)/steps/* | grep -c '^FAIL'); \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
-	test $$failed -eq 0 -a $$passed -eq $(words ci_function ci_checks ci_eco_bench place $(CI_LAYOUT_STEPS))
+	test $$failed -eq 0 -a $$passed -eq $(words ci_function ci_checks place $(CI_LAYOUT_STEPS))
 
 # One step with its own log, and KEEP taken as it stands
 ci_step:
@@ -734,29 +733,20 @@ xcheck_final:
 slvt_final:
 	$(MAKE) --no-print-directory slvt SLVT_LAYOUT=$(RESULTS)/6_final.def
 
-# The layouts, views and the patched RTL's synthesis of both releases are
-# built first, alone, so that the command and the checks take them as they
-# stand. Every step runs even after
-# one has failed, and the last lines give the verdict of each release.
-signoff: views eco_synth eco_views
-	@rm -rf build/signoff/steps build/signoff/$(ECO_NAME)
-	@mkdir -p build/signoff/steps build/signoff/$(ECO_NAME)/steps
+# The layout and its views are built first, alone, so that the command and
+# the checks take them as they stand. Every step runs even after one has
+# failed, and the last line gives the verdict.
+signoff: views
+	@rm -rf build/signoff/steps
+	@mkdir -p build/signoff/steps
 	@$(MAKE) --no-print-directory ci_step CI_DIR=build/signoff STEP=signoff_run KEEP=$(RESULTS)/6_final.gds || true
 	@for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory ci_step CI_DIR=build/signoff STEP=$$step KEEP=$(RESULTS)/6_final.gds || true; \
 	done
-	@$(MAKE) --no-print-directory ci_step CI_DIR=build/signoff/$(ECO_NAME) STEP=eco_signoff_run \
-	  KEEP="$(ECO_KEEP)" || true
-	@for step in $(ECO_SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory ci_step CI_DIR=build/signoff/$(ECO_NAME) STEP=$$step KEEP="$(ECO_KEEP)" \
-	    $(ECO_CHECK_VARS) || true; \
-	done
 	@$(call SIGNOFF_SUMMARY,$(DESIGN),build/signoff,signoff_run,$(SIGNOFF_CHECKS)) \
 	  > build/signoff/summary.txt; \
-	$(call SIGNOFF_SUMMARY,$(DESIGN)_$(ECO_NAME),build/signoff/$(ECO_NAME),eco_signoff_run,$(ECO_SIGNOFF_CHECKS)) \
-	  >> build/signoff/summary.txt; \
 	cat build/signoff/summary.txt; \
-	test $$(grep -c "SIGNOFF PASS; own checks: \([0-9]*\) of \1 passed" build/signoff/summary.txt) -eq 2
+	grep -q "SIGNOFF PASS; own checks: \([0-9]*\) of \1 passed" build/signoff/summary.txt
 
 # One line a configuration: $(1) name, $(2) step folder, $(3) sign-off step,
 # $(4) own checks
@@ -766,165 +756,3 @@ SIGNOFF_SUMMARY = verdict=$$(grep -h -o -E "^SIGNOFF [A-Z]+" $(2)/$(3).log 2>/de
 
 signoff_run:
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_DIR)
-
-# ----------------------------------------------------------------------------
-# Release 1.1: clock gates on the macro clock pins, an ECO on the routed 1.0
-# ----------------------------------------------------------------------------
-
-# The frozen RTL and the 1.0 layout stay as they are. The patch applies to a
-# copy of the RTL, which is synthesized for equivalence, and the ECO script
-# edits the routed 1.0 database. The ECO's own targets take the 1.0 layout
-# as it stands, so that they never start the 1.0 flow again.
-ECO_NAME        := eco1
-ECO_DIR         := build/$(ECO_NAME)
-ECO_PATCH       := eco/macro_clock_gates.patch
-ECO_SCRIPT      := eco/macro_clock_gates.tcl
-ECO_BASE_RTL    := rtl/thebe_pkg.sv $(filter-out rtl/thebe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-ECO_RTL         := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(ECO_BASE_RTL))
-ECO_SYNTH_DIR   := $(ECO_DIR)/synth
-ECO_RESULTS     := $(BUILD)/results/asap7/$(DESIGN)/$(ECO_NAME)
-ECO_LOGS        := $(BUILD)/logs/asap7/$(DESIGN)/$(ECO_NAME)
-ECO_SIGNOFF     := signoff/$(DESIGN)_$(ECO_NAME).toml
-ECO_FILL_CELLS  := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
-                   $(cell)_ASAP7_75t_$(vt)))
-
-STAMP_INPUTS_eco_rtl    = $(ECO_BASE_RTL) $(ECO_PATCH) design.json
-STAMP_INPUTS_eco_synth  = $(STAMPS)/eco_rtl.hash constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk
-
-STAMP_INPUTS_eco_layout = $(STAMPS)/final.hash $(ECO_SCRIPT) constraints/func.sdc \
-                          tools/tools.mk
-
-$(STAMPS)/eco_rtl.hash: $(STAMP_INPUTS_eco_rtl)
-$(STAMPS)/eco_synth.hash: $(STAMP_INPUTS_eco_synth)
-$(STAMPS)/eco_layout.hash: $(STAMP_INPUTS_eco_layout)
-
-.PHONY: eco_rtl eco_unit eco_synth eco eco_views
-
-eco_rtl: $(ECO_RTL)
-
-$(ECO_RTL) $(ECO_DIR)/design.json &: $(STAMPS)/eco_rtl.hash
-	rm -rf $(ECO_DIR)/rtl
-	mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_DIR)/
-	patch -s -d $(ECO_DIR) -p1 < $(ECO_PATCH)
-	sed 's|"rtl/|"$(ECO_DIR)/rtl/|' design.json > $(ECO_DIR)/design.json
-
-# The unit benches on the patched copy
-eco_unit: $(ECO_RTL)
-	$(MAKE) --no-print-directory unit UNIT_RTL="$(ECO_RTL)" UNIT_DIR=$(ECO_DIR)/unit
-
-# The patched RTL runs through the same synthesis, for the equivalence of
-# the ECO's netlist
-eco_synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
-
-$(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_SYNTH_DIR)/synchronizers.txt &: $(STAMPS)/eco_synth.hash $(ECO_RTL)
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)
-	$(SYNTH_RUN) $(DESIGN) $(ECO_SYNTH_DIR) constraints/func.sdc $(ECO_RTL) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	grep -E "^(cells|registers|area|worst slack)" $(ECO_SYNTH_DIR)/synth.log
-
-eco: $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco_layout.hash $(RESULTS)/6_final.gds
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	ECO_START=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS) ECO_SDC=constraints/func.sdc \
-	  ECO_LIBS="$(strip $(call CLOCK_LIBS,SS))" ECO_RC_RULES=$(KIT)/rcx_patterns.rules \
-	  ECO_FILL_CELLS="$(strip $(ECO_FILL_CELLS))" \
-	  $(ROUTER_EXE) -exit -no_init -threads $(ROUTER_THREADS) $(ECO_SCRIPT) > $(ECO_LOGS)/5_eco.log 2>&1 \
-	  || (tail -20 $(ECO_LOGS)/5_eco.log; exit 1)
-	cat $(ECO_RESULTS)/eco_report.txt
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_NAME) clean_finish
-	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-finish do-gds
-
-# ----------------------------------------------------------------------------
-# Views of release 1.1
-# ----------------------------------------------------------------------------
-
-ECO_VIEWS_DIR       := build/views_$(ECO_NAME)
-ECO_VIEWS_ALL       := $(patsubst $(VIEWS_DIR)/%,$(ECO_VIEWS_DIR)/%,$(VIEWS_ALL))
-ECO_VIEWS_COMMITTED := views/1.1
-
-STAMP_INPUTS_eco_views = $(STAMPS)/eco_layout.hash flow/views_abstract.tcl flow/views_liberty.tcl \
-                         flow/views_constraints.tcl constraints/func.sdc constraints/shift.sdc tools/tools.mk
-
-$(STAMPS)/eco_views.hash: $(STAMP_INPUTS_eco_views)
-
-# The view rules of 1.0 write them, pointed at the ECO's layout, which they
-# take as it stands
-eco_views: $(ECO_VIEWS_ALL)
-
-ifneq ($(VIEWS_DIR),$(ECO_VIEWS_DIR))
-$(ECO_VIEWS_ALL) &: $(STAMPS)/eco_views.hash $(ECO_RESULTS)/6_final.gds
-	rm -rf $(ECO_VIEWS_DIR)
-	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/6_final.gds RESULTS=$(ECO_RESULTS) \
-	  VIEWS_DIR=$(ECO_VIEWS_DIR) $(ECO_VIEWS_ALL)
-endif
-
-update_eco_views: $(addprefix $(ECO_VIEWS_DIR)/,$(VIEWS_COMMITTED))
-	mkdir -p $(ECO_VIEWS_COMMITTED)
-	cp $^ $(ECO_VIEWS_COMMITTED)/
-
-# ----------------------------------------------------------------------------
-# Sign-off of release 1.1 and the own checks on its layout
-# ----------------------------------------------------------------------------
-
-ECO_SIGNOFF_DIR     := build/signoff/$(DESIGN)_$(ECO_NAME)
-ECO_CHECKS_DIR      := build/checks_$(ECO_NAME)
-ECO_CHECK_VIEWS_DIR := build/check_views_$(ECO_NAME)
-ECO_KEEP            := $(RESULTS)/3_place.def $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
-                       $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_SYNTH_DIR)/synchronizers.txt $(ECO_RTL) \
-                       $(ECO_DIR)/design.json $(ECO_VIEWS_ALL)
-
-# The checks of 1.0, each pointed at the ECO's layout, views, RTL and
-# sign-off extraction
-ECO_CHECK_VARS      := CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_VIEWS_DIR=$(ECO_CHECK_VIEWS_DIR) \
-                       SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v \
-                       RESET_RTL="$(ECO_RTL)" SLVT_LAYOUT=$(ECO_RESULTS)/6_final.def \
-                       CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb \
-                       CLOCK_SPEF_SS=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
-                       CLOCK_SPEF_FF=$(ECO_SIGNOFF_DIR)/parasitics/FF.spef \
-                       VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_DATABASE=$(ECO_RESULTS)/6_final.odb \
-                       FINAL_DEF=$(ECO_RESULTS)/6_final.def
-ECO_SIGNOFF_CHECKS  := scan_sim xcheck_netlist reset_paths check_final_eco clock_report slvt check_pins \
-                       check_liberty checks_bad clock_report_bad check_views_bad
-
-.PHONY: eco_signoff_run check_final_eco
-
-eco_signoff_run:
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --record --out $(ECO_SIGNOFF_DIR)
-
-check_final_eco:
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --netlist $(ECO_SYNTH_DIR)/$(DESIGN).v \
-	  --synchronizers $(ECO_SYNTH_DIR)/synchronizers.txt
-
-# The locked testbench on the RTL with the release 1.1 patch
-ci_eco_bench: $(ECO_RTL)
-	signoff run $(ECO_SIGNOFF) -j 2 --only lock,bench --out $(CI_DIR)/eco_bench
-
-# ----------------------------------------------------------------------------
-# Pictures of the release 1.1 layout
-# ----------------------------------------------------------------------------
-
-# The whole layout, and the macro row's south edge where the gates stand
-ECO_PICTURE_AREA := 78 118 218 156
-
-eco_picture: runs/img/eco1_final.png runs/img/eco1_gates.png
-
-runs/img/eco1_final.png runs/img/eco1_gates.png &: $(ECO_RESULTS)/6_final.def flow/picture.tcl
-	mkdir -p runs/img $(BUILD)/picture
-	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) OPENROAD_EXE=$(PICTURE_EXE) NUM_CORES=1 \
-	  run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture_eco \
-	  PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/picture/eco1_final.png
-	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) OPENROAD_EXE=$(PICTURE_EXE) NUM_CORES=1 \
-	  run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture_eco_gates \
-	  PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/picture/eco1_gates.png \
-	  PICTURE_AREA="$(ECO_PICTURE_AREA)"
-	convert $(BUILD)/picture/eco1_final.png -colors 32 runs/img/eco1_final.png
-	convert $(BUILD)/picture/eco1_gates.png -colors 32 runs/img/eco1_gates.png

@@ -7,6 +7,7 @@ module thebe_edge
 (
   input  logic              clk,
   input  logic              clk_free,
+  input  logic              test_mode,
   input  logic              rst,
   input  logic              stall,
   input  logic [6:0]        cycle,
@@ -138,6 +139,7 @@ module thebe_edge
 
   thebe_line_ram u_line_y0 (
     .clk        (clk_free),
+    .test_mode  (test_mode),
     .stall      (stall),
     .request    (y0_request),
     .write      (luma_write),
@@ -148,6 +150,7 @@ module thebe_edge
 
   thebe_line_ram u_line_y1 (
     .clk        (clk_free),
+    .test_mode  (test_mode),
     .stall      (stall),
     .request    (y1_request),
     .write      (luma_write),
@@ -158,6 +161,7 @@ module thebe_edge
 
   thebe_line_ram u_line_cb (
     .clk        (clk_free),
+    .test_mode  (test_mode),
     .stall      (stall),
     .request    (chroma_request),
     .write      (chroma_write),
@@ -168,6 +172,7 @@ module thebe_edge
 
   thebe_line_ram u_line_cr (
     .clk        (clk_free),
+    .test_mode  (test_mode),
     .stall      (stall),
     .request    (chroma_request),
     .write      (chroma_write),
@@ -302,6 +307,7 @@ module thebe_edge
 
   thebe_sub_ram u_sub (
     .clk        (clk_free),
+    .test_mode  (test_mode),
     .stall      (stall),
     .request    (sub_request),
     .write      (sub_write),

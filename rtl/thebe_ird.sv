@@ -223,6 +223,7 @@ module thebe_ird
   thebe_edge u_edge (
     .clk             (gated_clk[REGION_EDGE]),
     .clk_free        (clk),
+    .test_mode       (test_mode),
     .rst             (rst),
     .stall           (stall[REGION_EDGE]),
     .cycle           (cycle),
@@ -266,6 +267,7 @@ module thebe_ird
   // Residual buffers, even rows in A and odd rows in B
   thebe_resid_ram u_resid_a (
     .clk             (clk),
+    .test_mode       (test_mode),
     .stall           (stall[REGION_PRED]),
     .write_request   (resid_write),
     .write_address   (resid_write_address),
@@ -277,6 +279,7 @@ module thebe_ird
 
   thebe_resid_ram u_resid_b (
     .clk             (clk),
+    .test_mode       (test_mode),
     .stall           (stall[REGION_PRED]),
     .write_request   (resid_write),
     .write_address   (resid_write_address),
