@@ -129,7 +129,8 @@ beats 2 to 13 of the input. Results leave in job order.
 --------------------------
 
 The lane accepts one job every 96 unstalled cycles. The result of a job that
-enters stage P in window n leaves from cycle 48 of window n + 4. With the
+enters stage P in window n leaves from cycle 40 of window n + 4 (cycle 48
+up to release 1.1). With the
 conforming order of the lane specification (section 3.1) the controller can
 keep one job in every window, and a tile column costs three bubble windows at
 its start and three at its end.

@@ -86,12 +86,15 @@ P     2            Left-column store luma read, luma corner written
 P     8            Luma neighbours valid at the predictor
 P     24 + 5p + m  Predictor issues patch p (0 to 7) of mode m (0 to 4)
 P     27 + 5p + m  Residual words of that patch written
+P     70 + p       Source words of patch p written (section 4.3)
 T     0 to 79      Residual reads, one word a cycle (section 4.3)
 T     4 to 82      Luma residual rows enter the row pass, one 8-pixel row at
                    every even cycle (read two to four cycles earlier)
 T     84 to 94     Survivor residual rows enter the row pass at every even
                    cycle: Cb rows 0 to 3, then Cr rows 0 and 1
 T     0, 2         Cr rows 2 and 3, in the first cycles of the next window
+R     5 to 20      Source words read, patch p at 5 + 2p (macro A) and 6 + 2p
+                   (macro B)
 R     20           Luma decision valid
 R     21 to 36     Winner residual reads, patch p at 21 + 2p (macro A) and
                    22 + 2p (macro B)
@@ -110,7 +113,7 @@ O     40           Chroma edge data valid at the edge unit
 O     44, 45       Chroma line-buffer reads of the words to be merged
 O     48, 49       Chroma line-buffer writes
 O     50           Left-column store chroma write
-O     48 to 73     Result beats 0 to 25 offered to the output register
+O     40 to 65     Result beats 0 to 25 offered to the output register
 ===== ============ ==========================================================
 
 The row pass of the forward path takes one row at every even cycle, luma
@@ -133,18 +136,20 @@ Y0, Y1          RW     P 0, 1 read (edge unit); R 60, 61 read and R 64, 65
                        write (edge unit for reconstruction)
 Cb, Cr          RW     C 0, 1 read; O 44, 45 read and O 48, 49 write
 Subsampled luma RW     C 0 read; R 66 write
-Residual A      write  P 27 + 5p + m (predictor)
-Residual A      read   T even cycles 0 to 78 (forward path); R odd cycles 21
+Residual A      write  P 27 + 5p + m and P 70 to 77 (predictor)
+Residual A      read   T even cycles 0 to 78 (forward path); R odd cycles 5
                        to 35 (reconstruction)
-Residual B      write  P 27 + 5p + m (predictor)
-Residual B      read   T odd cycles 1 to 79 (forward path); R even cycles 22
+Residual B      write  P 27 + 5p + m and P 70 to 77 (predictor)
+Residual B      read   T odd cycles 1 to 79 (forward path); R even cycles 6
                        to 36 (reconstruction)
 =============== ====== ===================================================
 
 Stages P and R of one window use the same residual slot. Patch p of the
 winner is read at R 21 + 2p and 22 + 2p, and the predictor first writes patch p
 of that slot at P 27 + 5p, so every read comes at least five cycles before the
-write that replaces the word. In stage C the subsampled-luma word is read at
+write that replaces the word. The source words of the job in stage R are
+read at R 5 to 20 and replaced by those of the job in stage P at P 70 to 77
+of the same window. In stage C the subsampled-luma word is read at
 cycle 0, before the job in stage R writes its own word at cycle 66.
 
 2.4 Storage and size
@@ -153,34 +158,91 @@ cycle 0, before the job in stage R writes its own word at cycle 66.
 The plan estimated about 25,000 bits of storage in flight and 62,000 cells at
 K = 8, and asked that K be set within 4 to 12 to the value nearest 50,000
 placed cells. The first synthesis at K = 8 counted 161,485 cells and 35,379
-flops, so K is 4, and at K = 4 the lane still counts 129,651 cells. The planned
-size is therefore corrected to about 130,000 cells, for the reason that the
-storage table below gives. The flops of the synthesized netlist at K = 4 are
-listed by unit in the following table.
+flops, so K is 4. At K = 4 the netlist of release 1.1 counts 106,216 cells and
+32,307 flops, and 19,907 um2 of cells with every flop costed as its SDFH scan
+twin, from which the outline of 48,035 um2 is drawn (section 8.1). The planned
+size is therefore corrected to about 106,000 cells, for the reasons below.
 
-======= ======= ============ ==================================================
-Unit    Flops   Plan (bits)  Main storage
-======= ======= ============ ==================================================
-u_fwd   12,828  7,000        Transpose, three luma level and dequantized sets
-                             (current, best, output: 64 x 34 bits each),
-                             chroma sets, pipeline
-u_rec   7,572   6,300        Luma levels and reconstruction carried from R to
-                             C and from C to O, transpose buffers, pipeline
-u_in    5,097   5,100        Four luma and five chroma and header slots
-u_cfl   2,134   1,250        Broadcast registers, SSE, held survivors
-u_edge  2,125   2,200        Left-column store, neighbours, scoreboard
-u_rate  1,058   1,024        Rate table
-u_pred  867     1,200        Neighbour state and loop registers
-other   616     810          Output register and skid buffer, record, APB,
-                             control
-Total   32,297  about 25,000
-======= ======= ============ ==================================================
+Release 2.0 keeps the function and the schedule of stages and removes the
+storage that the schedule does not need. The register sets that hold job data
+are listed by unit in the following table, with the cycles in which each set
+is loaded and last read. Bits are those of one set. The last column gives the
+set in release 2.0.
 
-The forward path keeps the dequantized coefficients beside the levels, so
-that the reconstruction needs no multiplier, and the results of a job are
-held for two windows after its decision, which the plan's table counted once.
-Each flop also brings its load multiplexer, because the kit has no flop with
-an enable. Figures are from the synthesis of commit a5c0010.
+======= ================================= ======= ================== ==================
+Unit    Register set                      Bits    Loaded, last read  Release 2.0
+======= ================================= ======= ================== ==================
+u_in    Luma source, receiving, P, T, R   4 x 640 window end, one    receiving and P
+                                                  window each        only (B)
+u_in    Chroma source, receiving to C     5 x 320 window end         kept
+u_in    Header, receiving, P, T           3 x 181 window end         kept
+u_in    Header, R, C, O                   117,    window end         R and O gain the
+                                          117, 19                    luma and chroma
+                                                                     steps (+64)
+u_fwd   Current levels and dq             64 x 34 T 34 to T 18 of    levels only,
+                                                  next, per mode     64 x 16 (A)
+u_fwd   Best mode, levels and dq, D, R, J 2,259   mode close, read   levels only,
+                                                  to R 19            1,107, held to
+                                                                     R 50 (A, C)
+u_fwd   Luma decision, levels and dq      2,259   R 19 to R 95       removed (A, C)
+u_fwd   Chroma results, levels and dq     1,184   O 27 to O 73       levels only, 608
+                                                                     (A)
+u_fwd   Transpose, DCT pipelines, lanes   3,600   pipeline           kept
+u_rec   Winner residual                   640     R 22 to R 44       holds the
+                                                                     prediction (B)
+u_rec   Transpose and luma reconstruction 1,024   R 25 to R 95       kept
+u_rec   Luma levels, D, R, J carried      1,107   R 95 to C 95       R 50 to C 50 (C)
+u_rec   Luma levels, D, R, J in O         1,107   C 95 to O 95       C 50 to O 50 (C)
+u_rec   Luma reconstruction carried, in O 2 x 640 R 95, C 95         kept
+u_rec   Chroma transposes, reconstruction 832     O 28 to O 95       kept
+u_rec   Dequantizer pipeline              none                       about 150 (A)
+u_cfl   Survivors staged                  630     C 62 to C 77       removed (G)
+u_cfl   Survivors held                    684     C 77 to O 40       shifted in at
+                                                                     C 62 to 77 (G)
+u_edge  Left-column store, neighbours,    2,125   see section 4      kept
+        scoreboard
+u_rate  Rate table                        1,058   APB writes         kept
+u_pred  Neighbour state, loop registers   867     P                  kept
+======= ================================= ======= ================== ==================
+
+The changes, marked by letter in the table, are the following.
+
+* (A) Dequantization moves to the reconstruction's read side. The forward lanes
+  still dequantize for the distortion (section 5.5), but no set keeps the
+  dequantized coefficients beside the levels. u_rec dequantizes each row of
+  levels as it issues it to the inverse transform, luma with the steps of the
+  job in stage R and chroma with those of the job in stage O. The luma rows
+  (stage R) and the chroma rows (stage O) fall in different cycles and share
+  the dequantizers, which take a register stage of their own.
+* (B) Stage R takes the luma source from the residual macros. The predictor
+  writes the job's 64 source pixels into the unused mode index 5 of its slot
+  at P 70 to 77, in the residual layout (section 4.3). Stage R reads them at
+  cycles 5 to 20, before the winner's residual words, and keeps source minus
+  residual, which is the prediction. The job buffer then needs no luma source
+  after stage P.
+* (C) The result beats start at O 40 instead of O 48, so that the last luma level
+  beat is formed by O 49. The winner's levels then pass from the best set to
+  u_rec at R 50, before the next job's first mode closes at T 50, and from
+  there to the set of stage O at C 50, so the luma decision set of u_fwd is
+  not needed. The reconstructed pixels keep their two sets, because the
+  transpose buffer is taken by the next job at R 25.
+* (G) The CfL survivors shift one pixel a cycle straight into the held
+  registers at C 62 to 77. The forward path reads the held residuals from
+  C 84 to O 2 and u_rec the held predictions until the chroma reconstruction
+  ends in stage O, so nothing reads them while they shift.
+
+Each flop that goes saves its SDFH area (0.3645 um2), its output inverter and
+a share of a clock gate, about 0.44 um2 in all. The changes remove about 7,050
+flops and add about 200, and the dequantizers, the source-word write path and
+the subtractors of B add about 550 um2 of logic, so the cells come to about
+17,450 um2, SDFH-costed. By the rule of section 8.1 the die is at most
+43,200 um2 when the core is at most 532 rows (143.64 um) high, that is when
+the cells come to at most 17,356 um2. The estimate is about 100 um2 above
+that, inside its own error, so the reserves are listed too: four dequantizers
+shared over two cycles a row instead of eight (about 240 um2), header fields
+that no later stage reads, and the smallest register bank that synthesis
+gates. The synthesis of the 2.0 RTL decides. The run record lists flops and
+area by unit before and after each change.
 
 3 Job order and scoreboard
 ==========================
@@ -305,7 +367,9 @@ half row at bits [16 k + 15 : 16 k]. Even rows go to macro A and odd rows to
 macro B. Patch p (section 5.2) of mode m is at address 64 s + 8 m + p, where s
 is the slot: the parity of the window count, which toggles at every window
 end. Stage P writes slot s, stage T reads slot 1 - s, and stage R reads slot
-s.
+s. Mode index 5 (addresses 64 s + 40 + p) holds the job's source pixels in
+the same layout, so that stage R can form the prediction of the winner
+(section 2.4).
 
 In stage T at cycle c from 0 to 79 the forward path reads mode m = c div 16,
 patch p = (c mod 16) div 2, from macro A when c is even and from macro B when
@@ -470,8 +534,8 @@ The cost, with λ from the header, is::
 -----------------
 
 The luma winner is the mode of least J, the lower mode on a tie. Its levels,
-dequantized coefficients, D, R and J are kept for reconstruction and for the
-result.
+D, R and J are kept for reconstruction and for the result, and the
+reconstruction dequantizes the levels again as it reads them (section 2.4).
 
 5.7 CfL and chroma
 ------------------
@@ -565,27 +629,28 @@ Source      Bus                          From         Content
 =========== ============================ ============ =========================
 u_in        header of stage P, T, R, C   whole window job_header_t of each stage
 u_in        header of stage O            whole window carried from C
-u_in        luma source of P and R       whole window 64 pixels
+u_in        luma source of P             whole window 64 pixels
 u_in        chroma source of C           whole window 16 Cb and 16 Cr pixels
 u_edge      luma neighbours              P 8          AboveRow[-1..7], LeftCol
 u_edge      CfL AC, DC of Cb and Cr      C 12         16 AC, 2 DC
 u_edge      admit                        cycle 95     the waiting job enters P
 u_pred      residual words               P 27..66     to macros A and B
-u_fwd       luma decision                R 20         mode, 64 levels, 64 dq,
-                                                      D, R, J
-u_fwd       chroma decision              O 28         per plane 16 levels, 16
-                                                      dq, D, R, J
+u_pred      source words                 P 70..77     to macros A and B
+u_fwd       luma decision                R 20         mode, 64 levels, D, R, J;
+                                                      held to R 50
+u_fwd       chroma decision              O 28         per plane 16 levels, D,
+                                                      R, J
 u_cfl       survivors                    C 78         per plane alpha, 16 pred,
-                                                      16 residuals; held to
-                                                      O 77
+                                                      16 residuals; pred and
+                                                      residuals held to O 61
 u_rec       luma edge data               R 56         bottom row, right column,
                                                       16 sums
 u_rec       chroma edge data             O 40         bottom rows, right columns
-u_rec       luma result data             O 0          winner's mode, D, R, J,
-                                                      levels and rec, held to O
-                                                      95
+u_rec       luma result data             C 51         winner's mode, D, R, J
+                                                      and levels, held to O 50
+u_rec       luma reconstruction          O 0          64 pixels, held to O 95
 u_rec       chroma reconstruction        O 40         32 pixels, held to O 95
-u_dec       result beat                  O 48..73     one beat a cycle
+u_dec       result beat                  O 40..65     one beat a cycle
 =========== ============================ ============ =========================
 
 The forward path reads the rate table through four combinational read ports
@@ -663,9 +728,14 @@ crossing synchronizer stages are excluded from the chains. In shift mode
 
 The outline is a 2:1 rectangle at 54% starting utilization. The cells of the
 synthesized netlist, with every flop costed as its SDFH scan twin, and the
-seven macros (4,927 um2) come to 24,867 um2, so the core is 46,050 um2,
-303.48 x 151.74 um, inside a die of 307.80 x 156.06 um (run 03). Taps, scan
-stitching, the clock tree and repair bring the final utilization to 60%.
+seven macros (4,927 um2) set the core area, whose height is rounded up to
+whole rows and its width to whole sites, and a margin of 8 rows and 40 sites
+holds the pins. In release 1.0 they came to 24,867 um2, so the core was
+46,050 um2, 303.48 x 151.74 um, inside a die of 307.80 x 156.06 um (run 03),
+and taps, scan stitching, the clock tree and repair brought the final
+utilization to 60%. Release 2.0 must keep the die at or under 43,200 um2,
+which holds while the cells and macros come to at most 22,283 um2 (a core of
+287.28 x 143.64 um, a die of 291.60 x 147.96 um, section 2.4).
 
 8.2 Macros and pins
 -------------------
@@ -802,9 +872,10 @@ u_resid_b.u_write_gate         wclk         write request and not stall (wen_in)
 u_resid_b.u_read_gate          rclk         read request and not stall (ren_in)
 ============================== ============ ====================================
 
-The RTL of release 1.0 is frozen. The change is a patch (eco/) that make
-applies to a copy of it, and the layout is a functional ECO on the routed
-database of release 1.0, so that every cell of 1.0 keeps its place.
+In release 1.1 the RTL of release 1.0 stayed frozen. The change was a patch
+that make applied to a copy of it, and the layout a functional ECO on the
+routed database of release 1.0, so that every cell of 1.0 kept its place.
+Release 2.0 carries the gates in its RTL.
 
 10.2 Layout
 -----------
