@@ -77,6 +77,20 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
 # ----------------------------------------------------------------------------
+# Goals of release 2.0
+# ----------------------------------------------------------------------------
+
+# Die 10% under release 1.0's 48,035 um2, and power not above release 1.1's
+# on the same workload
+[[goal]]
+figure = "die_area_um2"
+max    = 43200
+
+[[goal]]
+figure = "power_mw"
+max    = 63
+
+# ----------------------------------------------------------------------------
 # Scan, added after synthesis
 # ----------------------------------------------------------------------------
 
