@@ -131,3 +131,72 @@ released wrappers (200,000 cycles, stall a quarter of the time, test_mode
 high one cycle in eight) found no difference. The equivalence tool was not
 run by the reviewer; sign-off's equiv check compares the ECO's netlist with
 the patched RTL's synthesis.
+
+3 Release 2.0 storage plan
+==========================
+
+The storage plan of release 2.0 (lane specification, section 2.4, with its
+window and port schedules) was read by one reader who had no part in it,
+given only the requirements, the revised lane specification and the
+interface specification. The reader worked the stall, each reset alone,
+scan shift, the patch loop, the port schedules, the new long paths and the
+budgets through the plan. Findings R36 and R37 come from the unit
+testbenches of u_ctrl and u_apb, brought to the specification's reset
+timing for this release. The findings are listed in the following table.
+
+==== ============================================ ======== ============================================ ==========================================
+ID   Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ==========================================
+R29  Release 2.0 is a new layout with the macro   serious  The clock hooks find each macro pin behind   Sign-off slack at SS and FF and electrical
+     gates in the RTL, and the clock hooks find            its gate by query, keep a BUFx12f between    checks on the 2.0 layout; clock report of
+     no macro pin on the clock net: the macro              gate and pin, and balance each branch to the the macro pins against the registers' mean
+     branches drop out, and an ICGx1 on a 25 fF            registers' mean with a measured budget (lane
+     pin gives 290 ps of slew against 227 ps               specification, sections 9 and 10.2), which
+                                                           also closes R28
+R30  The estimate of 17,450 um2 of cells needs    moderate Change M (clock-gate cell and bank size by   2.0 synthesis area by unit against 17,356
+     534 rows, a die of 43,463 um2. The header             area, -524 um2 on the 1.1 RTL) joins the     um2 (run record 17); floorplan check in CI
+     reserve frees nothing, and the base netlist           plan. The base is the 1.1 netlist, and the
+     was not named                                         header reserve is dropped
+R31  A 15 x 16 multiply with magnitude, clip and  moderate Two register stages: row select, magnitude   Synthesis timing of the dequantizer paths;
+     sign in one stage takes about 300 to 450 ps           and partial products, then add, clip and     sign-off slack at SS
+     more than an inverse-DCT rank, which met              sign
+     with +7.9 ps
+R32  The shared dequantizers had no cycles. Four  moderate Eight dequantizers, luma rows at R 20 to 27  Assertion that luma and chroma rows never
+     of them need R 20 to 35 for luma and O 28 to          and chroma rows at O 28 to 35, edge data at  enter the dequantizers in one cycle;
+     35 for chroma, in the same window                     R 58 and O 42. The four-dequantizer reserve  workload under random stall
+                                                           is dropped
+R33  Unit outputs held for less than a window     minor    Section 6.2 allows the span stated, the      Workload (first-beat phase); documents
+     broke the stability rule of section 6.2, the          lifetimes are corrected, R 50, C 50, the
+     lifetimes of section 2.4 and the events of            mode closes and the survivor shift are in
+     section 2.2 were incomplete, and "offered at          the schedule, and beat k is on the port from
+     O 40" left the first port cycle open                  the edge that ends O 40 + k
+R34  The interface did not list the source words  minor    Both rows added to the interface             Assertions that stage P never writes a
+     against the residual slot, nor the shared             specification, section 7                     source word before stage R has read it,
+     read ports                                                                                         and that no read port takes two requests
+R35  The macro positions of section 8.2 were      minor    Positions from the row's west end, with the  Floorplan check in CI
+     those of the 1.0 die, 8.1 um off on a 291.6           row centred on the north edge
+     um die
+R36  A table write that the APB slave takes on    moderate rst_n must stay low for at least four pclk   APB unit bench: such a write never takes
+     the first two pclk edges after rst_n falls            periods (20 ns)                              effect for pulses of 20 ns and more (make
+     reaches the core after a reset of two clk                                                          unit, in CI)
+     cycles has ended, takes effect and ends with
+     PSLVERR, against the interface's rule
+     (section 5.1). It holds on every release
+     since 21bab62
+R37  The unit benches of u_ctrl and u_apb         minor    The benches expect the third and fifth edges make unit and make unit_bad (both benches
+     expected the reset to take hold on the                (run record 18 lists every changed check)    fail with one and with three plain flops
+     second edge and let go on the fourth, and                                                          after the synchronizer)
+     failed on every release since 21bab62
+R38  After scan shift the rate table and every    minor    The interface says that test mode is         None (documentation)
+     register hold shifted data, and the                   followed by a core reset and a table write
+     interface did not say so
+==== ============================================ ======== ============================================ ==========================================
+
+No failing case was found for res_ready low or hold high for any number of
+cycles while a result is sent and the next decision is due (the stall
+freezes the counter and every set, and the skid buffer takes the one beat
+made before the stall acts), for either reset alone in mid-traffic (every
+new set is written by the job's own earlier stage before it is read), for
+scan shift, for the patch loop, or for the port schedules in bubble windows
+and at the ends of a tile column.
+

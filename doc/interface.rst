@@ -44,7 +44,9 @@ scan_out       8     out       west   Scan chain outputs
 
 In functional operation ``scan_en`` and ``test_mode`` are held low. With
 ``test_mode`` high every clock gate passes its clock, so the stall no longer
-holds the pipeline and results are undefined.
+holds the pipeline and results are undefined. Scan shift also overwrites the
+rate table and clocks the macros, so after test mode the lane needs a core
+reset and the rate table written again.
 
 A beat moves on a rising edge of clk where valid and ready are both high.
 Valid must not depend on ready. ``res_ready`` must never wait for input
@@ -129,8 +131,9 @@ beats 2 to 13 of the input. Results leave in job order.
 --------------------------
 
 The lane accepts one job every 96 unstalled cycles. The result of a job that
-enters stage P in window n leaves from cycle 40 of window n + 4 (cycle 48
-up to release 1.1). With the
+enters stage P in window n is on the result port from the edge that ends
+cycle 40 of window n + 4 (cycle 48 up to release 1.1), one beat a cycle
+while the stall is low. With the
 conforming order of the lane specification (section 3.1) the controller can
 keep one job in every window, and a tile column costs three bubble windows at
 its start and three at its end.
@@ -168,8 +171,9 @@ synchronizer and two more plain flops, so it takes hold on the third rising
 edge of clk after ``rst_n`` falls, and a beat may still move on the first two.
 ``blk_ready`` and ``res_valid`` are low from that third edge, and rise at the
 earliest on the fifth edge after ``rst_n`` rises. The first beat after the
-reset is the first beat of a job. ``rst_n`` must stay low for at least two
-clk cycles. Edges already written by dropped
+reset is the first beat of a job. ``rst_n`` must stay low for at least four pclk
+periods (20 ns), so that a table write that the APB slave takes on the first
+two pclk edges after the fall reaches the core while it is still in reset. Edges already written by dropped
 jobs are not undone, so the controller restarts at the first block of a tile
 with both availability bits low. The rate table keeps its contents.
 
@@ -246,6 +250,14 @@ Line-buffer merge against reads     Fixed by the window schedule: stage P reads
 Residual slot reuse                 The winner read of patch p (R 21 + 2p and
                                     22 + 2p) precedes the predictor's write of
                                     that patch (P 27 + 5p or later)
+Source words in the residual slot   Stage R reads the source words of patch p
+                                    (mode index 5) at R 5 + 2p and 6 + 2p,
+                                    before stage P writes its own at P 70 + p
+Residual read ports                 Shared by stages T and R by cycle parity:
+                                    macro A reads for T at even cycles 0 to 78
+                                    and for R at odd cycles 5 to 35, macro B
+                                    for T at odd cycles 1 to 79 and for R at
+                                    even cycles 6 to 36
 Left-column entry reuse             Fixed by the order rules: two block rows
                                     with equal indices modulo 8 are never
                                     interleaved (lane specification, section

@@ -89,16 +89,23 @@ P     27 + 5p + m  Residual words of that patch written
 P     70 + p       Source words of patch p written (section 4.3)
 T     0 to 79      Residual reads, one word a cycle (section 4.3)
 T     4 to 82      Luma residual rows enter the row pass, one 8-pixel row at
-                   every even cycle (read two to four cycles earlier)
+                   every even cycle (an even row read two and four cycles
+                   earlier, an odd row three and five)
 T     84 to 94     Survivor residual rows enter the row pass at every even
                    cycle: Cb rows 0 to 3, then Cr rows 0 and 1
 T     0, 2         Cr rows 2 and 3, in the first cycles of the next window
+T     50 + 16m     Mode m (0 to 3) closes: its levels enter the best set if
+                   its cost is lower
 R     5 to 20      Source words read, patch p at 5 + 2p (macro A) and 6 + 2p
                    (macro B)
+R     18           Mode 4 closes
 R     20           Luma decision valid
+R     20 to 27     Luma level rows 0 to 7 enter the dequantizers
 R     21 to 36     Winner residual reads, patch p at 21 + 2p (macro A) and
                    22 + 2p (macro B)
-R     56           Luma edge data valid at the edge unit
+R     50           Winner's levels, D, R and J copied from the best set to
+                   u_rec, on the edge on which the next job's mode 0 closes
+R     58           Luma edge data valid at the edge unit
 R     60, 61       Luma line-buffer read of the words to be merged
 R     64, 65       Luma line-buffer writes
 R     66           Subsampled-luma write, left-column store luma write
@@ -107,13 +114,17 @@ C     0            Subsampled-luma read, chroma line-buffer read of the
 C     1            Chroma line-buffer read of the second word
 C     4            Left-column store chroma read
 C     12           CfL AC and chroma DC valid at the CfL array
+C     50           Luma levels, D, R and J copied to the set of stage O
+C     62 to 77     Survivor pixels shift into the held registers
 C     78           Survivors valid (alpha, prediction, residual)
 O     28           Chroma decision valid
-O     40           Chroma edge data valid at the edge unit
+O     28 to 35     Chroma level rows enter the dequantizers
+O     42           Chroma edge data valid at the edge unit
 O     44, 45       Chroma line-buffer reads of the words to be merged
 O     48, 49       Chroma line-buffer writes
 O     50           Left-column store chroma write
-O     40 to 65     Result beats 0 to 25 offered to the output register
+O     40 to 65     Result beats 0 to 25 offered to the output register, so
+                   that beat k is on res_data from the edge that ends O 40 + k
 ===== ============ ==========================================================
 
 The row pass of the forward path takes one row at every even cycle, luma
@@ -185,20 +196,24 @@ u_fwd   Best mode, levels and dq, D, R, J 2,259   mode close, read   levels only
                                                   to R 19            1,107, held to
                                                                      R 50 (A, C)
 u_fwd   Luma decision, levels and dq      2,259   R 19 to R 95       removed (A, C)
-u_fwd   Chroma results, levels and dq     1,184   O 27 to O 73       levels only, 608
-                                                                     (A)
+u_fwd   Chroma results, levels and dq     1,184   O 27 to O 73       levels only, 608,
+                                                                     to O 53 (A)
 u_fwd   Transpose, DCT pipelines, lanes   3,600   pipeline           kept
-u_rec   Winner residual                   640     R 22 to R 44       holds the
-                                                                     prediction (B)
+u_rec   Winner residual                   640     R 22 to R 44       holds the source,
+                                                                     then the
+                                                                     prediction, R 6
+                                                                     to R 46 (B)
 u_rec   Transpose and luma reconstruction 1,024   R 25 to R 95       kept
 u_rec   Luma levels, D, R, J carried      1,107   R 95 to C 95       R 50 to C 50 (C)
 u_rec   Luma levels, D, R, J in O         1,107   C 95 to O 95       C 50 to O 50 (C)
 u_rec   Luma reconstruction carried, in O 2 x 640 R 95, C 95         kept
 u_rec   Chroma transposes, reconstruction 832     O 28 to O 95       kept
-u_rec   Dequantizer pipeline              none                       about 150 (A)
+u_rec   Dequantizer pipeline              none                       two stages, about
+                                                                     400 (A)
 u_cfl   Survivors staged                  630     C 62 to C 77       removed (G)
-u_cfl   Survivors held                    684     C 77 to O 40       shifted in at
-                                                                     C 62 to 77 (G)
+u_cfl   Survivors held                    684     C 77 to O 42       shifted in at
+                                                                     C 62 to 77, held
+                                                                     to O 61 (G)
 u_edge  Left-column store, neighbours,    2,125   see section 4      kept
         scoreboard
 u_rate  Rate table                        1,058   APB writes         kept
@@ -213,7 +228,12 @@ The changes, marked by letter in the table, are the following.
   levels as it issues it to the inverse transform, luma with the steps of the
   job in stage R and chroma with those of the job in stage O. The luma rows
   (stage R) and the chroma rows (stage O) fall in different cycles and share
-  the dequantizers, which take a register stage of their own.
+  eight dequantizers. A dequantizer takes two register stages: the first
+  selects the row, takes the magnitude of each level and forms the partial
+  products, and the second adds them, clips and restores the sign. The luma
+  rows enter at R 20 to 27, one a cycle, and the chroma rows at O 28 to 35,
+  so the inverse transforms start two cycles later than in release 1.1 and
+  the luma and chroma edge data are valid at R 58 and O 42.
 * (B) Stage R takes the luma source from the residual macros. The predictor
   writes the job's 64 source pixels into the unused mode index 5 of its slot
   at P 70 to 77, in the residual layout (section 4.3). Stage R reads them at
@@ -226,23 +246,29 @@ The changes, marked by letter in the table, are the following.
   there to the set of stage O at C 50, so the luma decision set of u_fwd is
   not needed. The reconstructed pixels keep their two sets, because the
   transpose buffer is taken by the next job at R 25.
+* (M) Synthesis chooses the clock-gate cell and the number of registers
+  behind each gate by area per register, in place of ICGx1 on banks of six.
+  On the release 1.1 RTL this put ICGx5 on banks of 10 to 32 registers and
+  took 524 um2 off the cells.
 * (G) The CfL survivors shift one pixel a cycle straight into the held
   registers at C 62 to 77. The forward path reads the held residuals from
   C 84 to O 2 and u_rec the held predictions until the chroma reconstruction
   ends in stage O, so nothing reads them while they shift.
 
-Each flop that goes saves its SDFH area (0.3645 um2), its output inverter and
-a share of a clock gate, about 0.44 um2 in all. The changes remove about 7,050
-flops and add about 200, and the dequantizers, the source-word write path and
-the subtractors of B add about 550 um2 of logic, so the cells come to about
-17,450 um2, SDFH-costed. By the rule of section 8.1 the die is at most
-43,200 um2 when the core is at most 532 rows (143.64 um) high, that is when
-the cells come to at most 17,356 um2. The estimate is about 100 um2 above
-that, inside its own error, so the reserves are listed too: four dequantizers
-shared over two cycles a row instead of eight (about 240 um2), header fields
-that no later stage reads, and the smallest register bank that synthesis
-gates. The synthesis of the 2.0 RTL decides. The run record lists flops and
-area by unit before and after each change.
+The base of the estimate is the netlist of release 1.1, 19,907 um2 of cells
+with every flop costed as SDFH. Each flop that goes saves its SDFH area
+(0.3645 um2), its output inverter and a share of a clock gate, about 0.44 um2
+in all, a little less where a set keeps its gate. Changes A, B, C and G
+remove about 7,050 flops and add about 450 in the dequantizer stages and
+headers, and the dequantizers, the source-word write path and the
+subtractors of B add about 550 um2 of logic, so the cells come to about
+17,600 um2, and about 17,100 um2 with change M. By the rule of section 8.1
+the die is at most 43,200 um2 when the core is at most 532 rows (143.64 um)
+high, that is when the cells come to at most 17,356 um2, which leaves about
+250 um2. The header fields were checked as a reserve and give nothing, since
+every field has a reader at or after each stage that holds it. The synthesis
+of the 2.0 RTL decides, and the run record lists flops and area by unit
+before and after each change.
 
 3 Job order and scoreboard
 ==========================
@@ -621,7 +647,7 @@ stall            1     Stall copy of the unit's region, for SRAM enables
 ----------------
 
 Every bus below is registered at its source and stays stable from the cycle
-given until the same cycle of the next window, or longer where stated. The
+given until the same cycle of the next window, or for the span stated. The
 outputs are listed in the following table.
 
 =========== ============================ ============ =========================
@@ -643,13 +669,13 @@ u_fwd       chroma decision              O 28         per plane 16 levels, D,
 u_cfl       survivors                    C 78         per plane alpha, 16 pred,
                                                       16 residuals; pred and
                                                       residuals held to O 61
-u_rec       luma edge data               R 56         bottom row, right column,
+u_rec       luma edge data               R 58         bottom row, right column,
                                                       16 sums
-u_rec       chroma edge data             O 40         bottom rows, right columns
+u_rec       chroma edge data             O 42         bottom rows, right columns
 u_rec       luma result data             C 51         winner's mode, D, R, J
                                                       and levels, held to O 50
 u_rec       luma reconstruction          O 0          64 pixels, held to O 95
-u_rec       chroma reconstruction        O 40         32 pixels, held to O 95
+u_rec       chroma reconstruction        O 42         32 pixels, held to O 95
 u_dec       result beat                  O 40..65     one beat a cycle
 =========== ============================ ============ =========================
 
@@ -677,8 +703,8 @@ stall is low or the core reset is applied. The gates are ICG cells of the kit
 behind the wrapper ``thebe_clock_gate``, with their test enable on
 ``test_mode``. The rate table, the stall registers, the output register and
 skid buffer, and the input handshake are on the free-running clock. In
-release 1.0 the macros are on it too. Release 1.1 clocks each macro port
-through a gate of its own (section 10).
+release 1.0 the macros were on it too. From release 1.1 each macro port is
+clocked through a gate of its own (section 10).
 
 7.2 Resets
 ----------
@@ -748,18 +774,21 @@ Their pins are on one vertical edge in M4, so neighbours face each other in
 pairs (MY and R0) across 12 um access channels, with 3 um halos.
 
 ======== ================== ============= =========== ====================
-Order    Instance           Macro         Orientation West edge (um)
+Order    Instance           Macro         Orientation West edge from the
+                                                      row's west end (um)
 ======== ================== ============= =========== ====================
-1        u_edge.u_line_y0   256x64        MY          65.5
-2        u_edge.u_line_y1   256x64        R0          94.2
-3        u_edge.u_line_cb   256x64        MY          116.9
-4        u_edge.u_line_cr   256x64        R0          145.6
-5        u_resid_a          128x64 1R1W   MY          168.4
-6        u_resid_b          128x64 1R1W   R0          188.7
-7        u_edge.u_sub       64x256        R0          209.1
+1        u_edge.u_line_y0   256x64        MY          0.0
+2        u_edge.u_line_y1   256x64        R0          28.7
+3        u_edge.u_line_cb   256x64        MY          51.4
+4        u_edge.u_line_cr   256x64        R0          80.1
+5        u_resid_a          128x64 1R1W   MY          102.9
+6        u_resid_b          128x64 1R1W   R0          123.2
+7        u_edge.u_sub       64x256        R0          143.6
 ======== ================== ============= =========== ====================
 
-The row is 176.9 um long and is centred on the north edge. The 260 stream
+The row is 176.9 um long and is centred on the north edge, so its west end
+lies at half the die width less 88.45 um (65.5 um on the die of release
+1.0). The 260 stream
 pins are on the south edge in the controller's order (interface
 specification, section 2), and APB, hold, clocks, resets and scan on the
 west edge, with clk at its middle.
@@ -818,10 +847,12 @@ stage's window.
 
 The clock enters at the middle of the west edge and runs in a buffered trunk
 along the long axis, with clock wires estimated on M5. The pipeline registers
-sit behind 4,255 clock gates (seven instantiated for the regions of section
-7.3, the rest inferred from register enables), each with its test enable on
-test_mode. The macros' clock pins join the free-running tree after it is
-built, at the mean arrival. Port budgets count from the mean clock arrival,
+sit behind clock gates (4,255 in release 1.0: seven instantiated for the
+regions of section 7.3, whose eighth stall copy in u_ctrl needs no gate, and
+the rest inferred from register enables), each with its test enable on
+test_mode. Each macro clock pin has a gate of its own (section 10) and joins
+the tree after it is built, on a branch timed to the registers' mean
+arrival. Port budgets count from the mean clock arrival,
 so the tree keeps the stream registers within 30 ps of it at every corner.
 The binding structures and their measured margins are listed in the
 following table (run 04, sign-off timing at SS).
@@ -896,8 +927,20 @@ limit. The new cells are placed beside their drivers and branches with
 every cell of 1.0 locked, the fill is taken out and put back, and only the
 edited nets are routed again.
 
-The flow's clock hooks look for the macro clock pins on the clock port's
-net before the tree is built. With the patch they sit behind the gates, so
-a layout built afresh from the patched RTL would lose the macro branches
-and their hold margin. Release 1.1 is therefore built only as the ECO on
-the database of 1.0.
+The flow's clock hooks of release 1.1 looked for the macro clock pins on the
+clock port's net before the tree was built. With the gates they sit behind
+the gates, so a layout built afresh from the RTL of 1.1 would have lost the
+macro branches and their hold margin, and release 1.1 was built only as the
+ECO on the database of 1.0.
+
+Release 2.0 builds the branches in the flow. Before the tree is built, the
+clock hooks find each macro clock pin by query, through the net that its
+gate drives, and take the gate's clock input off the clock net, so that the
+tree builder does not balance it. After the tree each gate hangs on a branch
+of its own: a trunk buffer beside a net of the free-running part of the
+register tree, the gate beside the macro, and a BUFx12f between the gate and
+the pin, which keeps the pin's slew under the macro's limit. Each branch is
+balanced to the registers' mean arrival, with the mean of early and late
+taken alike for the pins and for the registers, and with a branch budget
+measured on the shortest branch that the flow can build instead of the 60 ps
+of release 1.0, which was 27 to 71 ps short (run 12, section 1).
