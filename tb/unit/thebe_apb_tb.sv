@@ -152,12 +152,69 @@ module thebe_apb_tb;
   end
 
   // ==========================================================================
+  // Resets at the slave
+  // ==========================================================================
+
+  // A reset applies to the slave from the third rising edge of pclk after it
+  // falls up to the fourth after it rises. The flags below hold for the latest
+  // rising edge.
+  int   core_fall_edges    = 0;
+  int   core_rise_edges    = 0;
+  int   preset_fall_edges  = 0;
+  int   preset_rise_edges  = 0;
+  logic core_reset_applied = 1'b0;
+  logic core_reset_seen    = 1'b0;
+  logic apb_reset_applied  = 1'b0;
+  int   apb_reset_checks   = 0;
+  int   status_checks      = 0;
+
+  always @(negedge rst_n) begin
+    core_fall_edges = 0;
+    core_reset_seen = 1'b0;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_edges = 0;
+  end
+
+  always @(negedge presetn) begin
+    preset_fall_edges = 0;
+  end
+
+  always @(posedge presetn) begin
+    preset_rise_edges = 0;
+  end
+
+  always @(posedge pclk) begin
+    core_fall_edges++;
+    core_rise_edges++;
+    preset_fall_edges++;
+    preset_rise_edges++;
+    core_reset_applied = (core_fall_edges >= 3) && (rst_n !== 1'b1 || core_rise_edges <= 4);
+    core_reset_seen    = core_reset_seen || core_reset_applied;
+    apb_reset_applied  = (preset_fall_edges >= 3) && (presetn !== 1'b1 || preset_rise_edges <= 4);
+  end
+
+  // No response on an edge where the APB reset applies
+  always @(negedge pclk) begin
+    if (apb_reset_applied) begin
+      apb_reset_checks++;
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
+        fail("APB outputs active in APB reset");
+      end
+    end
+  end
+
+  // ==========================================================================
   // APB master
   // ==========================================================================
 
   logic [31:0] last_data;
   logic        last_error;
   int          last_waits;
+  logic        last_core_reset;
+  logic        last_core_seen;
+  realtime     last_setup_end;
 
   // Starts just after a rising edge of pclk and ends likewise. The slave is
   // sampled at the falling edge, clear of its own register updates.
@@ -169,6 +226,7 @@ module thebe_apb_tb;
     apb_paddr   = address;
     apb_pwdata  = data;
     @(posedge pclk);
+    last_setup_end = $realtime;
     #0.5;
     apb_penable = 1'b1;
     last_waits  = 0;
@@ -183,8 +241,16 @@ module thebe_apb_tb;
         break;
       end
     end
-    last_data  = apb_prdata;
-    last_error = apb_pslverr;
+    last_data       = apb_prdata;
+    last_error      = apb_pslverr;
+    last_core_reset = core_reset_applied;
+    last_core_seen  = core_reset_seen;
+    if (!write && address == 12'h080 && last_error === 1'b0) begin
+      status_checks++;
+      if (last_data[1] !== last_core_reset) begin
+        fail($sformatf("STATUS bit 1 is %b, expected %b", last_data[1], last_core_reset));
+      end
+    end
     @(posedge pclk);
     #0.5;
     apb_penable = 1'b0;
@@ -225,11 +291,14 @@ module thebe_apb_tb;
   int settled_old = 0;
 
   // Reads a word back after an aborted write and takes it as the new model
-  task automatic settle_word(input int word, input logic [31:0] old_data, input logic [31:0] new_data);
+  task automatic settle_word(input int word, input logic [31:0] old_data, input logic [31:0] new_data,
+                             input logic keeps_old = 1'b0);
     access(1'b0, 12'(4 * word), 32'h0);
     if (last_error !== 1'b0 || (last_data !== old_data && last_data !== new_data)) begin
       fail($sformatf("word %0d is %h after an aborted write of %h over %h", word, last_data,
                      new_data, old_data));
+    end else if (keeps_old && last_data !== old_data) begin
+      fail($sformatf("word %0d took a write whose setup phase ended after rst_n fell", word));
     end
     if (last_data === new_data) begin
       settled_new++;
@@ -249,6 +318,10 @@ module thebe_apb_tb;
   int          outcome_ok;
   int          outcome_error;
   int          delay;
+  realtime     fall_time;
+  realtime     low_time;
+  logic        keeps_old;
+  int          late_setups;
 
   initial begin
     rst_n       = 1'b0;
@@ -326,6 +399,7 @@ module thebe_apb_tb;
     // Core reset during a write, at many phases of the handshake
     outcome_ok    = 0;
     outcome_error = 0;
+    late_setups   = 0;
     for (int trial = 0; trial < 40; trial++) begin
       word = $urandom_range(31);
       data = $urandom();
@@ -337,11 +411,19 @@ module thebe_apb_tb;
           repeat (delay) @(posedge clk);
           #0.2;
           rst_n = 1'b0;
+          fall_time = $realtime;
           repeat ($urandom_range(1, 12)) @(posedge clk);
           #0.1;
           rst_n = 1'b1;
+          low_time = $realtime - fall_time;
         end
       join
+      // A write whose setup phase ended after rst_n fell must keep the old word,
+      // where rst_n stayed low for its minimum of two clk cycles
+      keeps_old = (fall_time < last_setup_end) && (low_time >= 4 * core_half_period);
+      if (keeps_old) begin
+        late_setups++;
+      end
       @(posedge pclk);
       #0.5;
       if (last_error === 1'b1) begin
@@ -352,14 +434,16 @@ module thebe_apb_tb;
       if (last_data !== 32'h0) begin
         fail("write returned data");
       end
-      // Wait until the slave shows the core out of reset, then access at once
+      // Wait until the slave has taken the core reset up and let it go, then
+      // access at once. A short reset can end within the write.
       do begin
         access(1'b0, 12'h080, 32'h0);
-      end while (last_data[1] === 1'b1);
-      settle_word(word, model[word], data);
+      end while (last_data[1] === 1'b1 || last_core_seen !== 1'b1);
+      settle_word(word, model[word], data, keeps_old);
     end
     $display("core reset during writes: %0d completed, %0d with PSLVERR, words %0d new and %0d old",
              outcome_ok, outcome_error, settled_new, settled_old);
+    $display("core reset during writes: %0d setup phases ended after the fall", late_setups);
     if (outcome_ok == 0 || outcome_error == 0 || settled_old == 0 || settled_new <= outcome_ok) begin
       fail("core reset trials did not reach every outcome");
     end
@@ -387,12 +471,21 @@ module thebe_apb_tb;
     rate_write(word, $urandom());
     check_all_words();
 
-    // APB reset alone during a write, at many phases
-    for (int trial = 0; trial < 30; trial++) begin
+    // APB reset alone during a write, at many phases. At the lane's clocks
+    // every write in flight completes, because its request rises before the
+    // reset takes hold. The last ten trials run the core clock far slower, so
+    // that a request can still wait for the last acknowledge to fall or be
+    // dropped before the core samples it.
+    for (int trial = 0; trial < 40; trial++) begin
       word = $urandom_range(31);
       data = $urandom();
       word_in_flight = word;
-      delay = $urandom_range(12);
+      if (trial < 30) begin
+        delay = $urandom_range(12);
+      end else begin
+        core_half_period = 12ns;
+        delay = $urandom_range(3);
+      end
       fork
         access(1'b1, 12'(4 * word), data);
       join_none
@@ -402,21 +495,23 @@ module thebe_apb_tb;
       disable fork;
       repeat ($urandom_range(1, 4)) @(posedge pclk);
       #0.2;
-      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
-        fail("APB outputs active in APB reset");
-      end
       apb_psel    = 1'b0;
       apb_penable = 1'b0;
       presetn     = 1'b1;
-      // First access right at the end of the reset
+      // The setup phase ends on the second edge after the rise, and the slave
+      // answers on the fifth, its first edge out of reset
       @(posedge pclk);
       #0.5;
       if (trial[0]) begin
         access(1'b0, 12'h084, 32'h0);
-        expect_response("ID after APB reset", 1'b0, ID_VALUE, 4);
+        expect_response("ID after APB reset", 1'b0, ID_VALUE, 3);
+        if (last_waits != 3) begin
+          fail($sformatf("ID after APB reset answered after %0d wait states, expected 3", last_waits));
+        end
       end
       settle_word(word, model[word], data);
     end
+    core_half_period = 0.4545ns;
     $display("APB reset during writes: words %0d new and %0d old", settled_new, settled_old);
     if (settled_new == 0 || settled_old == 0) begin
       fail("APB reset trials did not reach both outcomes");
@@ -433,8 +528,9 @@ module thebe_apb_tb;
     rate_write(3, 32'hA5A5_5A5A);
     rate_read(3);
 
-    $display("read port checks %0d", port_checks);
-    if (errors == 0 && port_checks > 10000) begin
+    $display("read port checks %0d, STATUS checks %0d, edges checked in APB reset %0d", port_checks,
+             status_checks, apb_reset_checks);
+    if (errors == 0 && port_checks > 10000 && status_checks > 50 && apb_reset_checks > 100) begin
       $display("1 passed, 0 failed");
     end else begin
       $display("0 passed, 1 failed (%0d errors)", errors);

@@ -42,7 +42,9 @@ module thebe_ctrl_tb;
 
   // Reference model
   logic [2:0] reset_pipe;
+  logic       model_assert;
   logic       model_rst;
+  logic       checks_armed = 1'b0;
   logic       model_stall;
   logic       model_fresh;
   int         model_cycle;
@@ -60,8 +62,11 @@ module thebe_ctrl_tb;
     end
   end
 
+  // Two plain flops after the synchronizer, so the reset takes hold on the
+  // third edge after rst_n falls and lets go on the fifth after it rises
   always @(posedge clk) begin
-    model_rst <= ~reset_pipe[1];
+    model_assert <= ~reset_pipe[1];
+    model_rst    <= model_assert;
     if (model_rst) begin
       model_stall <= 1'b0;
       model_fresh <= 1'b0;
@@ -82,9 +87,13 @@ module thebe_ctrl_tb;
     end
   end
 
-  // Compare in the middle of each low phase
+  // Compare in the middle of each low phase, from the first release on and
+  // through every later reset
   always @(negedge clk) begin
     if (reset_pipe[2]) begin
+      checks_armed = 1'b1;
+    end
+    if (checks_armed) begin
       checks++;
       if (rst !== model_rst) begin
         errors++;
@@ -149,18 +158,18 @@ module thebe_ctrl_tb;
     #0.3;
     rst_n = 1'b1;
 
-    // Release takes three edges
-    repeat (2) @(posedge clk);
+    // Registers let go on the fifth edge
+    repeat (3) @(posedge clk);
     #0.1;
     if (rst !== 1'b1) begin
       errors++;
-      $display("ERROR core reset released early");
+      $display("ERROR core reset released before the fourth edge");
     end
     @(posedge clk);
     #0.1;
     if (rst !== 1'b0) begin
       errors++;
-      $display("ERROR core reset not released after three edges");
+      $display("ERROR core reset not released on the fourth edge");
     end
 
     // Free running, then random stall
@@ -183,10 +192,21 @@ module thebe_ctrl_tb;
     // Output back-pressure alone
     repeat (500) drive(0, 80, 30);
 
-    // Core reset in mid-traffic, off the clock edge
+    // Core reset in mid-traffic, off the clock edge. Registers still move on
+    // the first two edges and reset on the third.
     #0.2;
     rst_n = 1'b0;
-    repeat (4) drive(30, 50, 50);
+    drive(30, 50, 50);
+    if (rst !== 1'b0) begin
+      errors++;
+      $display("ERROR core reset applied after the first edge");
+    end
+    drive(30, 50, 50);
+    if (rst !== 1'b1) begin
+      errors++;
+      $display("ERROR core reset not applied after the second edge");
+    end
+    repeat (2) drive(30, 50, 50);
     #0.2;
     rst_n = 1'b1;
     repeat (2000) drive(10, 50, 70);
