@@ -558,7 +558,12 @@ unit_rec:
 	$(UNIT_RUN) $(UNIT_DIR)/rec/sim.log tb/unit/thebe_rec_tb.sv $(UNIT_SOURCES)
 
 # A wrong expected value in the CfL vectors, and a fault that the edge bench
-# injects into its own model, must both fail
+# injects into its own model, must both fail. The control and APB benches
+# must fail on their reset timing checks with one plain flop fewer (the timing
+# before the second was added) and one more after each reset synchronizer.
+UNIT_EARLY_DIR  := $(UNIT_DIR)/bad/early
+UNIT_LATE_DIR   := $(UNIT_DIR)/bad/late
+
 unit_bad:
 	rm -rf $(UNIT_DIR)/bad
 	mkdir -p $(UNIT_DIR)/bad/cfl
@@ -567,6 +572,30 @@ unit_bad:
 	  +vectors=vectors.hex $(UNIT_SOURCES)
 	! $(UNIT_RUN) $(UNIT_DIR)/bad/edge/sim.log tb/unit/thebe_edge_tb.sv +inject=3 $(UNIT_SOURCES)
 	grep -q "^FAIL thebe_edge_tb" $(UNIT_DIR)/bad/edge/sim.log
+	mkdir -p $(UNIT_EARLY_DIR) $(UNIT_LATE_DIR)
+	cp -r rtl $(UNIT_EARLY_DIR)/
+	cp -r rtl $(UNIT_LATE_DIR)/
+	patch -s -d $(UNIT_EARLY_DIR) -p1 < tests/cases/reset_one_stage.patch
+	patch -s -d $(UNIT_LATE_DIR) -p1 < tests/cases/reset_three_stages.patch
+	! $(UNIT_RUN) $(UNIT_EARLY_DIR)/ctrl/sim.log tb/unit/thebe_ctrl_tb.sv \
+	  $(addprefix $(UNIT_EARLY_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -q "core reset released before the fourth edge" $(UNIT_EARLY_DIR)/ctrl/sim.log
+	grep -q "core reset applied after the first edge" $(UNIT_EARLY_DIR)/ctrl/sim.log
+	grep -q "rst 0, expected 1" $(UNIT_EARLY_DIR)/ctrl/sim.log
+	! $(UNIT_RUN) $(UNIT_EARLY_DIR)/apb/sim.log tb/unit/thebe_apb_tb.sv \
+	  $(addprefix $(UNIT_EARLY_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -q "APB outputs active in APB reset" $(UNIT_EARLY_DIR)/apb/sim.log
+	grep -q "ID after APB reset answered after 2 wait states" $(UNIT_EARLY_DIR)/apb/sim.log
+	grep -q "STATUS bit 1 is 0, expected 1" $(UNIT_EARLY_DIR)/apb/sim.log
+	! $(UNIT_RUN) $(UNIT_LATE_DIR)/ctrl/sim.log tb/unit/thebe_ctrl_tb.sv \
+	  $(addprefix $(UNIT_LATE_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -q "core reset not released on the fourth edge" $(UNIT_LATE_DIR)/ctrl/sim.log
+	grep -q "core reset not applied after the second edge" $(UNIT_LATE_DIR)/ctrl/sim.log
+	grep -q "rst 1, expected 0" $(UNIT_LATE_DIR)/ctrl/sim.log
+	! $(UNIT_RUN) $(UNIT_LATE_DIR)/apb/sim.log tb/unit/thebe_apb_tb.sv \
+	  $(addprefix $(UNIT_LATE_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -q "ID after APB reset answered after 4 wait states" $(UNIT_LATE_DIR)/apb/sim.log
+	grep -q "STATUS bit 1 is 1, expected 0" $(UNIT_LATE_DIR)/apb/sim.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints
