@@ -196,7 +196,7 @@ EQUIV_DIR       := build/equiv
 CI_DIR          := build/ci
 PLACED_DEF      := $(RESULTS)/3_place.def
 
-.PHONY: model bench check_placed equiv ci ci_step ci_function ci_checks ci_early
+.PHONY: model bench check_placed equiv ci ci_step ci_function ci_checks ci_unit ci_early
 
 model:
 	$(PYTHON) model/make_cases.py --out tests/cases
@@ -303,6 +303,7 @@ ci:
 	@mkdir -p $(CI_DIR)/steps
 	@$(MAKE) --no-print-directory ci_step STEP=ci_function & \
 	$(MAKE) --no-print-directory ci_step STEP=ci_checks & \
+	$(MAKE) --no-print-directory ci_step STEP=ci_unit & \
 	if $(MAKE) --no-print-directory ci_step STEP=place; then \
 	  for step in $(CI_LAYOUT_STEPS); do \
 	    $(MAKE) --no-print-directory ci_step STEP=$$step KEEP=$(PLACED_DEF) & \
@@ -315,7 +316,7 @@ ci:
 	wait
 	@passed=$$(cat $(CI_DIR)/steps/* | grep -c '^PASS'); failed=$$(cat $(CI_DIR)/steps/* | grep -c '^FAIL'); \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
-	test $$failed -eq 0 -a $$passed -eq $(words ci_function ci_checks place $(CI_LAYOUT_STEPS))
+	test $$failed -eq 0 -a $$passed -eq $(words ci_function ci_checks ci_unit place $(CI_LAYOUT_STEPS))
 
 # One step with its own log, and KEEP taken as it stands
 ci_step:
@@ -336,6 +337,9 @@ ci_function:
 
 ci_checks:
 	$(MAKE) --no-print-directory reset_paths xcheck order_case
+
+ci_unit:
+	$(MAKE) --no-print-directory unit unit_bad
 
 ci_early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) -j $(CI_CORES) --early $(PLACED_DEF) --out $(CI_DIR)/early
