@@ -99,6 +99,20 @@ module thebe_apb_tb;
     forever #2.5 pclk = ~pclk;
   end
 
+  // A reset edge in the time step of a pclk edge races the slave's
+  // synchronizer against the edge counts below, so it is moved 100 ps later.
+  realtime pclk_toggled = 0;
+
+  always @(pclk) begin
+    pclk_toggled = $realtime;
+  end
+
+  task automatic clear_of_pclk();
+    if ($realtime - pclk_toggled < 0.05ns || pclk_toggled + 2.5ns - $realtime < 0.05ns) begin
+      #0.1;
+    end
+  endtask
+
   // ==========================================================================
   // Table model
   // ==========================================================================
@@ -292,13 +306,15 @@ module thebe_apb_tb;
 
   // Reads a word back after an aborted write and takes it as the new model
   task automatic settle_word(input int word, input logic [31:0] old_data, input logic [31:0] new_data,
-                             input logic keeps_old = 1'b0);
+                             input logic keeps_old = 1'b0, input logic takes_new = 1'b0);
     access(1'b0, 12'(4 * word), 32'h0);
     if (last_error !== 1'b0 || (last_data !== old_data && last_data !== new_data)) begin
       fail($sformatf("word %0d is %h after an aborted write of %h over %h", word, last_data,
                      new_data, old_data));
     end else if (keeps_old && last_data !== old_data) begin
       fail($sformatf("word %0d took a write whose setup phase ended after rst_n fell", word));
+    end else if (takes_new && last_data !== new_data) begin
+      fail($sformatf("word %0d lost a write that completed without PSLVERR", word));
     end
     if (last_data === new_data) begin
       settled_new++;
@@ -315,13 +331,21 @@ module thebe_apb_tb;
 
   int          word;
   logic [31:0] data;
-  int          outcome_ok;
-  int          outcome_error;
   int          delay;
+  logic        short_pulse;
   realtime     fall_time;
   realtime     low_time;
+  logic        late_setup;
   logic        keeps_old;
+  logic        write_error;
+  logic        took_effect;
+  int          completed;
+  int          error_new;
+  int          error_old;
   int          late_setups;
+  int          short_trials;
+  int          short_late;
+  int          short_late_new;
 
   initial begin
     rst_n       = 1'b0;
@@ -396,55 +420,97 @@ module thebe_apb_tb;
     expect_response("write to ID", 1'b1, 32'h0, 0);
     check_all_words();
 
-    // Core reset during a write, at many phases of the handshake
-    outcome_ok    = 0;
-    outcome_error = 0;
-    late_setups   = 0;
-    for (int trial = 0; trial < 40; trial++) begin
+    // Core reset during a write, at many phases of the handshake. Every fourth
+    // pulse is shorter than the interface's minimum of 20 ns and may let a
+    // write whose setup phase ended after the fall take effect, so such a trial
+    // only requires the word to be old or new.
+    completed      = 0;
+    error_new      = 0;
+    error_old      = 0;
+    late_setups    = 0;
+    short_trials   = 0;
+    short_late     = 0;
+    short_late_new = 0;
+    for (int trial = 0; trial < 64; trial++) begin
+      short_pulse = (trial % 4 == 3);
       word = $urandom_range(31);
-      data = $urandom();
+      do begin
+        data = $urandom();
+      end while (data === model[word]);
       word_in_flight = word;
-      delay = $urandom_range(40);
+
+      // Falls in the setup phase, in the request's first cycles, or anywhere
+      case ($urandom_range(2))
+        0:       delay = $urandom_range(5);
+        1:       delay = $urandom_range(5, 17);
+        default: delay = $urandom_range(40);
+      endcase
       fork
         access(1'b1, 12'(4 * word), data);
         begin
           repeat (delay) @(posedge clk);
           #0.2;
+          clear_of_pclk();
           rst_n = 1'b0;
           fall_time = $realtime;
-          repeat ($urandom_range(1, 12)) @(posedge clk);
-          #0.1;
+          if (short_pulse) begin
+            #(0.1 * $urandom_range(10, 199));
+          end else if ($urandom_range(3) == 0) begin
+            #20.0;
+          end else begin
+            #(20.0 + 0.1 * $urandom_range(1, 200));
+          end
+          clear_of_pclk();
           rst_n = 1'b1;
           low_time = $realtime - fall_time;
         end
       join
-      // A write whose setup phase ended after rst_n fell must keep the old word,
-      // where rst_n stayed low for its minimum of two clk cycles
-      keeps_old = (fall_time < last_setup_end) && (low_time >= 4 * core_half_period);
-      if (keeps_old) begin
-        late_setups++;
+      write_error = last_error;
+      if (!short_pulse && low_time < 20ns) begin
+        fail($sformatf("rst_n low for %0.3f ns, under the minimum", low_time));
       end
-      @(posedge pclk);
-      #0.5;
-      if (last_error === 1'b1) begin
-        outcome_error++;
-      end else begin
-        outcome_ok++;
+      late_setup = (fall_time < last_setup_end);
+      keeps_old  = late_setup && !short_pulse;
+      if (keeps_old && write_error !== 1'b1) begin
+        fail("write whose setup phase ended after rst_n fell ended without PSLVERR");
       end
       if (last_data !== 32'h0) begin
         fail("write returned data");
       end
+      @(posedge pclk);
+      #0.5;
+
       // Wait until the slave has taken the core reset up and let it go, then
       // access at once. A short reset can end within the write.
       do begin
         access(1'b0, 12'h080, 32'h0);
       end while (last_data[1] === 1'b1 || last_core_seen !== 1'b1);
-      settle_word(word, model[word], data, keeps_old);
+      settle_word(word, model[word], data, keeps_old, !short_pulse && write_error === 1'b0);
+      took_effect = (model[word] === data);
+
+      if (short_pulse) begin
+        short_trials++;
+        if (late_setup) begin
+          short_late++;
+          short_late_new += took_effect;
+        end
+      end else if (keeps_old) begin
+        late_setups++;
+      end else if (write_error === 1'b0) begin
+        completed++;
+      end else if (took_effect) begin
+        error_new++;
+      end else begin
+        error_old++;
+      end
     end
-    $display("core reset during writes: %0d completed, %0d with PSLVERR, words %0d new and %0d old",
-             outcome_ok, outcome_error, settled_new, settled_old);
-    $display("core reset during writes: %0d setup phases ended after the fall", late_setups);
-    if (outcome_ok == 0 || outcome_error == 0 || settled_old == 0 || settled_new <= outcome_ok) begin
+    $display("core reset of 20 ns or more during writes: %0d completed, with PSLVERR %0d new and %0d old",
+             completed, error_new, error_old);
+    $display("core reset of 20 ns or more during writes: %0d setup phases ended after the fall",
+             late_setups);
+    $display("core reset under 20 ns during writes: %0d trials, %0d of %0d late setups took effect",
+             short_trials, short_late_new, short_late);
+    if (completed == 0 || error_new == 0 || error_old == 0 || late_setups == 0) begin
       fail("core reset trials did not reach every outcome");
     end
     settled_new = 0;
