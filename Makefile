@@ -564,9 +564,12 @@ unit_rec:
 # A wrong expected value in the CfL vectors, and a fault that the edge bench
 # injects into its own model, must both fail. The control and APB benches
 # must fail on their reset timing checks with one plain flop fewer (the timing
-# before the second was added) and one more after each reset synchronizer.
+# before the second was added) and one more after each reset synchronizer,
+# and the APB bench on its late-write rule when the slave never aborts a
+# table write in a core reset.
 UNIT_EARLY_DIR  := $(UNIT_DIR)/bad/early
 UNIT_LATE_DIR   := $(UNIT_DIR)/bad/late
+UNIT_NO_ABORT_DIR := $(UNIT_DIR)/bad/no_abort
 
 unit_bad:
 	rm -rf $(UNIT_DIR)/bad
@@ -600,6 +603,12 @@ unit_bad:
 	  $(addprefix $(UNIT_LATE_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
 	grep -q "ID after APB reset answered after 4 wait states" $(UNIT_LATE_DIR)/apb/sim.log
 	grep -q "STATUS bit 1 is 1, expected 0" $(UNIT_LATE_DIR)/apb/sim.log
+	mkdir -p $(UNIT_NO_ABORT_DIR)
+	cp -r rtl $(UNIT_NO_ABORT_DIR)/
+	patch -s -d $(UNIT_NO_ABORT_DIR) -p1 < tests/cases/apb_no_abort.patch
+	! $(UNIT_RUN) $(UNIT_NO_ABORT_DIR)/apb/sim.log tb/unit/thebe_apb_tb.sv \
+	  $(addprefix $(UNIT_NO_ABORT_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -q "took a write whose setup phase ended after rst_n fell" $(UNIT_NO_ABORT_DIR)/apb/sim.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints
