@@ -26,15 +26,12 @@ module thebe_fwd
 
   output logic [2:0]        luma_mode,
   output logic [63:0][15:0] luma_levels,
-  output logic [63:0][17:0] luma_dq,
   output logic [31:0]       luma_dist,
   output logic [15:0]       luma_rate,
   output logic [31:0]       luma_cost,
 
   output logic [15:0][15:0] cb_levels,
   output logic [15:0][15:0] cr_levels,
-  output logic [15:0][17:0] cb_dq,
-  output logic [15:0][17:0] cr_dq,
   output logic [15:0]       cb_rate,
   output logic [15:0]       cr_rate,
   output logic [31:0]       cb_cost,
@@ -372,7 +369,6 @@ module thebe_fwd
   logic [3:0][8:0]  lane_rate;
   logic [3:0][31:0] lane_square;
   logic [3:0][15:0] lane_level;
-  logic [3:0][17:0] lane_dq;
 
   // Luma takes frequency rows 0, 2, 4, 6 on even cycles and 1, 3, 5, 7 on odd
   // cycles from the same column result. Chroma takes rows 0 to 3 every cycle.
@@ -397,8 +393,7 @@ module thebe_fwd
       .rate_entry   (rate_entry[lane]),
       .rate         (lane_rate[lane]),
       .square       (lane_square[lane]),
-      .level        (lane_level[lane]),
-      .dequantized  (lane_dq[lane])
+      .level        (lane_level[lane])
     );
   end
 
@@ -452,7 +447,6 @@ module thebe_fwd
     .write_phase        (tag[9].phase),
     .write_column       (tag[9].column),
     .write_level        (lane_level),
-    .write_dq           (lane_dq),
     .luma_close         (tag[10].valid && !tag[10].chroma && tag[10].last),
     .luma_close_mode    (tag[10].mode),
     .chroma_close       (tag[10].valid && tag[10].chroma && tag[10].last),
@@ -462,14 +456,11 @@ module thebe_fwd
     .block_cost         (block_cost),
     .luma_mode          (luma_mode),
     .luma_levels        (luma_levels),
-    .luma_dq            (luma_dq),
     .luma_dist          (luma_dist),
     .luma_rate          (luma_rate),
     .luma_cost          (luma_cost),
     .cb_levels          (cb_levels),
     .cr_levels          (cr_levels),
-    .cb_dq              (cb_dq),
-    .cr_dq              (cr_dq),
     .cb_rate            (cb_rate),
     .cr_rate            (cr_rate),
     .cb_cost            (cb_cost),

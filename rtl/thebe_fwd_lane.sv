@@ -12,14 +12,13 @@ module thebe_fwd_lane (
   input  logic [7:0]  rate_entry,
   output logic [8:0]  rate,
   output logic [31:0] square,
-  output logic [15:0] level,
-  output logic [17:0] dequantized
+  output logic [15:0] level
 );
 
   // Stage n of a coefficient is n cycles after it is on the coefficient
   // input. Inputs are expected at these stages: recip 1, rate_context 2,
-  // rate_entry and step 3. Outputs: rate_index 3, rate 4, square 8, level
-  // and dequantized 9.
+  // rate_entry and step 3. Outputs: rate_index 3, rate 4, square 8 and
+  // level 9.
 
   localparam logic [32:0] QUANT_ROUNDING = 33'd32768;
   localparam logic [14:0] LEVEL_LIMIT    = 15'h7FFF;
@@ -119,7 +118,6 @@ module thebe_fwd_lane (
   logic [23:0] dequant_product_4;
   logic [17:0] dequant_magnitude_5;
   logic [16:0] magnitude_5;
-  logic        negative_5;
   logic [15:0] level_5;
 
   assign dequant_product_4 = 24'(dequant_low_4) + {dequant_high_4, 8'b0};
@@ -131,12 +129,11 @@ module thebe_fwd_lane (
       dequant_magnitude_5 <= (dequant_product_4 > 24'(POSITIVE_LIMIT)) ? POSITIVE_LIMIT : dequant_product_4[17:0];
     end
     magnitude_5 <= magnitude_4;
-    negative_5  <= negative_4;
     level_5     <= level_4;
   end
 
   // ==========================================================================
-  // Stage 5, signed dequantized value and error magnitude
+  // Stage 5, error magnitude
   // ==========================================================================
 
   // The coefficient and its dequantized value never have opposite signs, so
@@ -150,13 +147,11 @@ module thebe_fwd_lane (
   assign distance_5  = excess_5[18] ? shortfall_5 : excess_5;
 
   logic [15:0] error_6;
-  logic [17:0] dequantized_6;
   logic [15:0] level_6;
 
   always_ff @(posedge clk) begin
-    error_6       <= (distance_5[18:16] != 3'b000) ? ERROR_LIMIT : distance_5[15:0];
-    dequantized_6 <= negative_5 ? -dequant_magnitude_5 : dequant_magnitude_5;
-    level_6       <= level_5;
+    error_6 <= (distance_5[18:16] != 3'b000) ? ERROR_LIMIT : distance_5[15:0];
+    level_6 <= level_5;
   end
 
   // ==========================================================================
@@ -166,24 +161,20 @@ module thebe_fwd_lane (
   logic [15:0] high_square_7;
   logic [15:0] cross_7;
   logic [15:0] low_square_7;
-  logic [17:0] dequantized_7;
   logic [15:0] level_7;
 
   always_ff @(posedge clk) begin
     high_square_7 <= error_6[15:8] * error_6[15:8];
     cross_7       <= error_6[15:8] * error_6[7:0];
     low_square_7  <= error_6[7:0] * error_6[7:0];
-    dequantized_7 <= dequantized_6;
     level_7       <= level_6;
   end
 
-  logic [17:0] dequantized_8;
   logic [15:0] level_8;
 
   always_ff @(posedge clk) begin
-    square        <= {high_square_7, low_square_7} + {7'b0, cross_7, 9'b0};
-    dequantized_8 <= dequantized_7;
-    level_8       <= level_7;
+    square  <= {high_square_7, low_square_7} + {7'b0, cross_7, 9'b0};
+    level_8 <= level_7;
   end
 
   // ==========================================================================
@@ -191,8 +182,7 @@ module thebe_fwd_lane (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    dequantized <= dequantized_8;
-    level       <= level_8;
+    level <= level_8;
   end
 
 endmodule

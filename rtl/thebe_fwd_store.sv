@@ -11,7 +11,6 @@ module thebe_fwd_store (
   input  logic              write_phase,
   input  logic [2:0]        write_column,
   input  logic [3:0][15:0]  write_level,
-  input  logic [3:0][17:0]  write_dq,
 
   input  logic              luma_close,
   input  logic [2:0]        luma_close_mode,
@@ -23,14 +22,11 @@ module thebe_fwd_store (
 
   output logic [2:0]        luma_mode,
   output logic [63:0][15:0] luma_levels,
-  output logic [63:0][17:0] luma_dq,
   output logic [31:0]       luma_dist,
   output logic [15:0]       luma_rate,
   output logic [31:0]       luma_cost,
   output logic [15:0][15:0] cb_levels,
   output logic [15:0][15:0] cr_levels,
-  output logic [15:0][17:0] cb_dq,
-  output logic [15:0][17:0] cr_dq,
   output logic [15:0]       cb_rate,
   output logic [15:0]       cr_rate,
   output logic [31:0]       cb_cost,
@@ -46,7 +42,6 @@ module thebe_fwd_store (
   // and 16u + 8 + v for Cr, where it stays until the chroma results load,
   // before the next block overwrites it.
   logic [63:0][15:0] current_levels;
-  logic [63:0][17:0] current_dq;
 
   for (genvar entry = 0; entry < 64; entry++) begin : g_current
     localparam int ROW    = entry / 8;
@@ -57,7 +52,6 @@ module thebe_fwd_store (
     always_ff @(posedge clk) begin
       if (write && write_phase == PHASE[0] && write_column == COLUMN[2:0]) begin
         current_levels[entry] <= write_level[LANE];
-        current_dq[entry]     <= write_dq[LANE];
       end
     end
   end
@@ -67,7 +61,6 @@ module thebe_fwd_store (
   // ==========================================================================
 
   logic [63:0][15:0] best_levels;
-  logic [63:0][17:0] best_dq;
   logic [2:0]        best_mode;
   logic [31:0]       best_distortion;
   logic [15:0]       best_rate;
@@ -80,7 +73,6 @@ module thebe_fwd_store (
   always_ff @(posedge clk) begin
     if (luma_close && better) begin
       best_levels     <= current_levels;
-      best_dq         <= current_dq;
       best_mode       <= luma_close_mode;
       best_distortion <= block_distortion;
       best_rate       <= block_rate;
@@ -96,7 +88,6 @@ module thebe_fwd_store (
     if (luma_load) begin
       luma_mode   <= best_mode;
       luma_levels <= best_levels;
-      luma_dq     <= best_dq;
       luma_dist   <= best_distortion;
       luma_rate   <= best_rate;
       luma_cost   <= best_cost;
@@ -123,8 +114,6 @@ module thebe_fwd_store (
         for (int v = 0; v < 4; v++) begin
           cb_levels[4*u+v] <= current_levels[16*u+v];
           cr_levels[4*u+v] <= current_levels[16*u+8+v];
-          cb_dq[4*u+v]     <= current_dq[16*u+v];
-          cr_dq[4*u+v]     <= current_dq[16*u+8+v];
         end
       end
       cb_rate <= pending_rate[0];

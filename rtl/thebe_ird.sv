@@ -119,7 +119,6 @@ module thebe_ird
   // Luma decision
   logic [2:0]           luma_mode;
   logic [63:0][15:0]    luma_levels;
-  logic [63:0][17:0]    luma_dq;
   logic [31:0]          luma_dist;
   logic [15:0]          luma_rate;
   logic [31:0]          luma_cost;
@@ -127,8 +126,6 @@ module thebe_ird
   // Chroma decision
   logic [15:0][15:0]    cb_levels;
   logic [15:0][15:0]    cr_levels;
-  logic [15:0][17:0]    cb_dq;
-  logic [15:0][17:0]    cr_dq;
   logic [15:0]          cb_rate;
   logic [15:0]          cr_rate;
   logic [31:0]          cb_cost;
@@ -319,14 +316,11 @@ module thebe_ird
     .rate_entry      (rate_entry),
     .luma_mode       (luma_mode),
     .luma_levels     (luma_levels),
-    .luma_dq         (luma_dq),
     .luma_dist       (luma_dist),
     .luma_rate       (luma_rate),
     .luma_cost       (luma_cost),
     .cb_levels       (cb_levels),
     .cr_levels       (cr_levels),
-    .cb_dq           (cb_dq),
-    .cr_dq           (cr_dq),
     .cb_rate         (cb_rate),
     .cr_rate         (cr_rate),
     .cb_cost         (cb_cost),
@@ -359,9 +353,10 @@ module thebe_ird
     .clk             (gated_clk[REGION_REC]),
     .cycle           (cycle),
     .slot            (slot),
+    .header_r        (header_r),
+    .header_o        (header_o),
     .luma_mode       (luma_mode),
     .luma_levels     (luma_levels),
-    .luma_dq         (luma_dq),
     .luma_dist       (luma_dist),
     .luma_rate       (luma_rate),
     .luma_cost       (luma_cost),
@@ -372,8 +367,8 @@ module thebe_ird
     .resid_a_data    (resid_a_read_data),
     .resid_b_data    (resid_b_read_data),
     .luma_src        (luma_r),
-    .cb_dq           (cb_dq),
-    .cr_dq           (cr_dq),
+    .cb_levels       (cb_levels),
+    .cr_levels       (cr_levels),
     .cb_pred         (cb_pred),
     .cr_pred         (cr_pred),
     .luma_bottom     (luma_bottom),

@@ -41,7 +41,7 @@ package thebe_pkg;
 
   // Window schedule, stage O
   localparam int O_DECISION    = 28;
-  localparam int O_EDGE_READY  = 40;
+  localparam int O_EDGE_READY  = 42;
   localparam int O_LINE_READ   = 44;
   localparam int O_LINE_WRITE  = 48;
   localparam int O_BEAT_FIRST  = 48;

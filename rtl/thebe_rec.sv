@@ -8,10 +8,11 @@ module thebe_rec
   input  logic              clk,
   input  logic [6:0]        cycle,
   input  logic              slot,
+  input  job_header_t       header_r,
+  input  job_header_t       header_o,
 
   input  logic [2:0]        luma_mode,
   input  logic [63:0][15:0] luma_levels,
-  input  logic [63:0][17:0] luma_dq,
   input  logic [31:0]       luma_dist,
   input  logic [15:0]       luma_rate,
   input  logic [31:0]       luma_cost,
@@ -24,8 +25,8 @@ module thebe_rec
   input  logic [63:0]       resid_b_data,
   input  logic [63:0][9:0]  luma_src,
 
-  input  logic [15:0][17:0] cb_dq,
-  input  logic [15:0][17:0] cr_dq,
+  input  logic [15:0][15:0] cb_levels,
+  input  logic [15:0][15:0] cr_levels,
   input  logic [15:0][9:0]  cb_pred,
   input  logic [15:0][9:0]  cr_pred,
 
@@ -54,9 +55,11 @@ module thebe_rec
   // Schedule
   // ---------------------------------------------------------------------------
 
-  // Stage R luma, final rank five cycles after issue
+  // Stage R luma, rows selected for the dequantizers two cycles ahead of
+  // their issue and the final rank five cycles after issue
   localparam int LUMA_LATENCY   = 5;
-  localparam int ROW_ISSUE      = R_DECISION;
+  localparam int LUMA_DEQUANT   = R_DECISION;
+  localparam int ROW_ISSUE      = LUMA_DEQUANT + 2;
   localparam int ROW_FINAL      = ROW_ISSUE + LUMA_LATENCY;
   localparam int COLUMN_ISSUE   = ROW_FINAL + 8;
   localparam int COLUMN_FINAL   = COLUMN_ISSUE + LUMA_LATENCY;
@@ -65,13 +68,17 @@ module thebe_rec
   localparam int CARRY          = WINDOW - 1;
 
   // Stage O chroma, two vectors a cycle in the order Cb rows, Cr rows, Cb
-  // columns and Cr columns
-  localparam int CHROMA_ISSUE    = O_DECISION;
+  // columns and Cr columns. The chroma rows use the dequantizers after the
+  // last luma row, so CHROMA_DEQUANT must not come before LUMA_DEQUANT + 8.
+  localparam int CHROMA_DEQUANT  = O_DECISION;
+  localparam int CHROMA_ISSUE    = CHROMA_DEQUANT + 2;
   localparam int CHROMA_HADAMARD = CHROMA_ISSUE + 2;
   localparam int CHROMA_FINAL    = CHROMA_ISSUE + 3;
   localparam int CHROMA_LOAD     = O_EDGE_READY - 1;
 
   // Offsets into the schedule
+  logic [6:0] luma_dequant_offset;
+  logic [6:0] chroma_dequant_offset;
   logic [6:0] read_a_offset;
   logic [6:0] read_b_offset;
   logic [6:0] capture_a_offset;
@@ -85,6 +92,8 @@ module thebe_rec
   logic [6:0] chroma_hadamard_offset;
   logic [6:0] chroma_final_offset;
 
+  assign luma_dequant_offset    = cycle - 7'(LUMA_DEQUANT);
+  assign chroma_dequant_offset  = cycle - 7'(CHROMA_DEQUANT);
   assign read_a_offset          = cycle - 7'(R_WINNER_READ - 1);
   assign read_b_offset          = cycle - 7'(R_WINNER_READ);
   assign capture_a_offset       = cycle - 7'(R_WINNER_READ + 1);
@@ -134,6 +143,83 @@ module thebe_rec
     end
     return sum[9:0];
   endfunction
+
+  // Dequantized value from the low 24 bits of level times step. A negative
+  // level keeps the product while its magnitude is at most 131072, which is
+  // while bits 23 to 17 are all ones. Otherwise it gives 0 when the product
+  // is a multiple of 2^24 and -131072 when not.
+  function automatic logic [17:0] dequantize(
+    input logic [23:0] product,
+    input logic        negative
+  );
+    if (!negative) begin
+      return (product[23:17] == '0) ? product[17:0] : 18'd131071;
+    end
+    if (product[23:17] == '1) begin
+      return product[17:0];
+    end
+    return (product == '0) ? 18'd0 : 18'h20000;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Dequantizers
+  // ---------------------------------------------------------------------------
+
+  // Eight lanes take one luma row a cycle at R 20 to 27 or two chroma rows
+  // at O 28 to 31, and multiply in the next cycle. Only lane 0 of the first
+  // row takes the DC step.
+  logic             dequant_chroma;
+  logic [2:0]       dequant_row;
+  logic             dequant_plane;
+  logic             dequant_half;
+  logic             dequant_dc;
+  logic [15:0]      dc_step;
+  logic [15:0]      ac_step;
+  logic [7:0][15:0] dequant_level;
+  logic [15:0]      dequant_first_step;
+  logic [15:0]      dequant_step;
+  logic [7:0][23:0] dequant_product;
+  logic [7:0]       dequant_negative;
+
+  assign dequant_chroma = chroma_dequant_offset < 7'd4;
+  assign dequant_row    = luma_dequant_offset[2:0];
+  assign dequant_plane  = chroma_dequant_offset[1];
+  assign dequant_half   = chroma_dequant_offset[0];
+  assign dequant_dc     = dequant_chroma ? !dequant_half : (dequant_row == 3'd0);
+  assign dc_step        = dequant_chroma ? header_o.chroma_dc_step : header_r.luma_dc_step;
+  assign ac_step        = dequant_chroma ? header_o.chroma_ac_step : header_r.luma_ac_step;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!dequant_chroma) begin
+        dequant_level[lane] <= luma_levels[8*int'(dequant_row) + lane];
+      end
+      else if (dequant_plane) begin
+        dequant_level[lane] <= cr_levels[8*int'(dequant_half) + lane];
+      end
+      else begin
+        dequant_level[lane] <= cb_levels[8*int'(dequant_half) + lane];
+      end
+    end
+    dequant_first_step <= dequant_dc ? dc_step : ac_step;
+    dequant_step       <= ac_step;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      dequant_product[lane]  <= 24'($signed(dequant_level[lane])
+                                    * $signed({1'b0, (lane == 0) ? dequant_first_step : dequant_step}));
+      dequant_negative[lane] <= dequant_level[lane][15];
+    end
+  end
+
+  logic [7:0][17:0] dequantized;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      dequantized[lane] = dequantize(dequant_product[lane], dequant_negative[lane]);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Winner residual reads
@@ -200,18 +286,16 @@ module thebe_rec
 
   // Rows from the dequantized levels, then columns from the buffer
   logic             luma_rows;
-  logic [2:0]       luma_row;
   logic [2:0]       luma_column;
   logic [7:0][17:0] luma_input;
 
   assign luma_rows   = row_issue_offset < 7'd8;
-  assign luma_row    = row_issue_offset[2:0];
   assign luma_column = column_issue_offset;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       if (luma_rows) begin
-        luma_input[i] = luma_dq[8*int'(luma_row) + i];
+        luma_input[i] = dequantized[i];
       end
       else begin
         luma_input[i] = 18'(narrow_t'(luma_transpose[8*i + int'(luma_column)]));
@@ -338,14 +422,8 @@ module thebe_rec
         end
       end
       else begin
-        if (chroma_plane) begin
-          first_input[i] = cr_dq[4*int'(chroma_pair) + i];
-          second_input[i] = cr_dq[4*int'(chroma_pair) + 4 + i];
-        end
-        else begin
-          first_input[i] = cb_dq[4*int'(chroma_pair) + i];
-          second_input[i] = cb_dq[4*int'(chroma_pair) + 4 + i];
-        end
+        first_input[i] = dequantized[i];
+        second_input[i] = dequantized[4 + i];
       end
     end
   end
