@@ -27,7 +27,6 @@ module thebe_in
   output job_header_t      header_c,
   output job_header_t      header_o,
   output logic [63:0][9:0] luma_p,
-  output logic [63:0][9:0] luma_r,
   output logic [15:0][9:0] cb_c,
   output logic [15:0][9:0] cr_c
 );
@@ -161,7 +160,6 @@ module thebe_in
   // Stage slots
   // ==========================================================================
 
-  logic [63:0][9:0] luma_t;
   logic [15:0][9:0] cb_p;
   logic [15:0][9:0] cr_p;
   logic [15:0][9:0] cb_t;
@@ -171,11 +169,11 @@ module thebe_in
 
   // Every slot moves one stage at the window end. A job that is not admitted
   // stays in the receiving slot and stage P takes a copy marked as a bubble.
+  // Luma ends in stage P, which also writes it to the residual buffers for
+  // stage R.
   always_ff @(posedge clk) begin
     if (window_end) begin
       luma_p <= luma_receive;
-      luma_t <= luma_p;
-      luma_r <= luma_t;
 
       cb_p <= cb_receive;
       cr_p <= cr_receive;

@@ -79,7 +79,6 @@ module thebe_ird
   job_header_t          header_c;
   job_header_t          header_o;
   logic [63:0][9:0]     luma_p;
-  logic [63:0][9:0]     luma_r;
   logic [15:0][9:0]     cb_c;
   logic [15:0][9:0]     cr_c;
 
@@ -211,7 +210,6 @@ module thebe_ird
     .header_c        (header_c),
     .header_o        (header_o),
     .luma_p          (luma_p),
-    .luma_r          (luma_r),
     .cb_c            (cb_c),
     .cr_c            (cr_c)
   );
@@ -297,6 +295,17 @@ module thebe_ird
     end
   end
 
+  // Likewise a source word is overwritten only after stage R has read it
+  // (macro B at cycle R_SOURCE_READ + 1 + 2p), or stage R takes the next
+  // job's source.
+  always_ff @(posedge clk) begin
+    if (resid_write && resid_write_address[5:3] == 3'(SOURCE_MODE) && !stall[REGION_PRED] && !rst) begin
+      assert (cycle > 7'(R_SOURCE_READ + 1) + {3'd0, resid_write_address[2:0], 1'b0})
+      else $error("source patch %0d written at cycle %0d, before stage R read it",
+                  resid_write_address[2:0], cycle);
+    end
+  end
+
   // Forward path and decisions
   thebe_fwd u_fwd (
     .clk             (gated_clk[REGION_FWD]),
@@ -366,7 +375,6 @@ module thebe_ird
     .resid_b_address (rec_b_address),
     .resid_a_data    (resid_a_read_data),
     .resid_b_data    (resid_b_read_data),
-    .luma_src        (luma_r),
     .cb_levels       (cb_levels),
     .cr_levels       (cr_levels),
     .cb_pred         (cb_pred),

@@ -17,9 +17,10 @@ package thebe_pkg;
   localparam int WINDOW      = 96;
 
   // Window schedule, stage P
-  localparam int P_LINE_READ   = 0;
-  localparam int P_NB_READY    = 8;
-  localparam int P_ISSUE_FIRST = 24;
+  localparam int P_LINE_READ    = 0;
+  localparam int P_NB_READY     = 8;
+  localparam int P_ISSUE_FIRST  = 24;
+  localparam int P_SOURCE_WRITE = 70;
 
   // Window schedule, stage T
   localparam int T_LUMA_READ   = 0;
@@ -28,6 +29,7 @@ package thebe_pkg;
   // Window schedule, stage R
   localparam int R_DECISION    = 20;
   localparam int R_WINNER_READ = 21;
+  localparam int R_SOURCE_READ = R_WINNER_READ - 16;
   localparam int R_EDGE_READY  = 56;
   localparam int R_LINE_READ   = 60;
   localparam int R_LINE_WRITE  = 64;
@@ -47,6 +49,10 @@ package thebe_pkg;
   localparam int O_BEAT_FIRST  = 48;
   localparam int RESULT_BEATS  = 26;
   localparam int INPUT_BEATS   = 14;
+
+  // Residual buffer words 8m + p of a slot hold patch p of mode m, and the
+  // unused mode index holds the job's source in the same layout
+  localparam int SOURCE_MODE   = 5;
 
   // Job header, as carried by the job buffer
   typedef struct packed {

@@ -2,7 +2,9 @@
 // thebe_pred.sv  Filter-intra predictor, five modes, 4x2 patches
 // ----------------------------------------------------------------------------
 
-module thebe_pred (
+module thebe_pred
+  import thebe_pkg::*;
+(
   input  logic             clk,
   input  logic [6:0]       cycle,
   input  logic             p_valid,
@@ -47,8 +49,10 @@ module thebe_pred (
       '{ -8,  0,  0, 12,  0,  1, 11}, '{ -7,  0,  0,  1, 12,  1,  9}}
   };
 
-  localparam logic [6:0] ISSUE_FIRST = 7'd24;
-  localparam logic [6:0] WRITE_FIRST = 7'd27;
+  localparam logic [6:0] ISSUE_FIRST  = 7'd24;
+  localparam logic [6:0] WRITE_FIRST  = 7'd27;
+  localparam logic [6:0] SOURCE_ROUND = 7'(P_SOURCE_WRITE - 2);
+  localparam logic [6:0] SOURCE_WRITE = 7'(P_SOURCE_WRITE - 1);
 
   // Tap 0 is never positive. Its 14-bit term enters inverted, as 16383 less
   // the term, so this constant takes off 16383 and adds the 8 of Round2.
@@ -180,7 +184,10 @@ module thebe_pred (
   logic [OUTPUTS-1:0][13:0] late_term;
   logic [OUTPUTS-1:0][15:0] sum;
   logic [OUTPUTS-1:0][15:4] total;
+  logic [6:0]               source_round_offset;
+  logic                     round_source_next;
   logic [7:0]               round_select;
+  logic                     round_source;
   logic [2:0]               round_patch;
   logic [9:0]               round_last_above;
 
@@ -196,13 +203,19 @@ module thebe_pred (
     end
   end
 
+  // The source words take stage 3 in the cycles before their writes, where
+  // no patch is in flight, and select their pixels as a patch would
+  assign source_round_offset = cycle - SOURCE_ROUND;
+  assign round_source_next   = source_round_offset < 7'd8;
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < OUTPUTS; k++) begin
       total[k] <= sum[k][15:4];
     end
     for (int p = 0; p < 8; p++) begin
-      round_select[p] <= sum_patch == 3'(p);
+      round_select[p] <= round_source_next ? (source_round_offset[2:0] == 3'(p)) : (sum_patch == 3'(p));
     end
+    round_source     <= round_source_next;
     round_patch      <= sum_patch;
     round_last_above <= sum_last_above;
   end
@@ -249,8 +262,10 @@ module thebe_pred (
   always_ff @(posedge clk) begin
     pred_right      <= clipped[3];
     pred_bottom     <= clipped[7:4];
-    residual_even   <= residual[3:0];
-    residual_odd    <= residual[7:4];
+    for (int k = 0; k < 4; k++) begin
+      residual_even[k] <= round_source ? 11'(source[k]) : residual[k];
+      residual_odd[k]  <= round_source ? 11'(source[4 + k]) : residual[4 + k];
+    end
     back_patch      <= round_patch;
     back_last_above <= round_last_above;
   end
@@ -308,13 +323,21 @@ module thebe_pred (
   // Residual write
   // ==========================================================================
 
+  // After the last residual the job's source goes to the words of
+  // SOURCE_MODE, patch p at P_SOURCE_WRITE + p. Stage R reads them in the
+  // same slot before its winner reads, so before this window's writes.
   logic [6:0] write_next;
+  logic [6:0] source_write_offset;
+  logic       source_write_next;
 
-  assign write_next = schedule(cycle, WRITE_FIRST - 7'd1);
+  assign write_next          = schedule(cycle, WRITE_FIRST - 7'd1);
+  assign source_write_offset = cycle - SOURCE_WRITE;
+  assign source_write_next   = source_write_offset < 7'd8;
 
   always_ff @(posedge clk) begin
-    resid_write   <= p_valid && write_next[6];
-    resid_address <= {slot, write_next[5:0]};
+    resid_write   <= p_valid && (write_next[6] || source_write_next);
+    resid_address <= source_write_next ? {slot, 3'(SOURCE_MODE), source_write_offset[2:0]}
+                                       : {slot, write_next[5:0]};
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_resid_data

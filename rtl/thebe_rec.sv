@@ -23,7 +23,6 @@ module thebe_rec
   output logic [6:0]        resid_b_address,
   input  logic [63:0]       resid_a_data,
   input  logic [63:0]       resid_b_data,
-  input  logic [63:0][9:0]  luma_src,
 
   input  logic [15:0][15:0] cb_levels,
   input  logic [15:0][15:0] cr_levels,
@@ -94,10 +93,10 @@ module thebe_rec
 
   assign luma_dequant_offset    = cycle - 7'(LUMA_DEQUANT);
   assign chroma_dequant_offset  = cycle - 7'(CHROMA_DEQUANT);
-  assign read_a_offset          = cycle - 7'(R_WINNER_READ - 1);
-  assign read_b_offset          = cycle - 7'(R_WINNER_READ);
-  assign capture_a_offset       = cycle - 7'(R_WINNER_READ + 1);
-  assign capture_b_offset       = cycle - 7'(R_WINNER_READ + 2);
+  assign read_a_offset          = cycle - 7'(R_SOURCE_READ - 1);
+  assign read_b_offset          = cycle - 7'(R_SOURCE_READ);
+  assign capture_a_offset       = cycle - 7'(R_SOURCE_READ + 1);
+  assign capture_b_offset       = cycle - 7'(R_SOURCE_READ + 2);
   assign row_issue_offset       = cycle - 7'(ROW_ISSUE);
   assign column_issue_offset    = 3'(cycle - 7'(COLUMN_ISSUE));
   assign row_final_offset       = cycle - 7'(ROW_FINAL);
@@ -222,44 +221,62 @@ module thebe_rec
   end
 
   // ---------------------------------------------------------------------------
-  // Winner residual reads
+  // Source and winner residual reads
   // ---------------------------------------------------------------------------
 
-  // Patch p from macro A at R 21 + 2p and from macro B at R 22 + 2p
+  // Patch p of the source from macro A at R 5 + 2p and from macro B at
+  // R 6 + 2p, then patch p of the winner 16 cycles later. The winner reads
+  // follow the source reads without a gap, so R_SOURCE_READ must stay
+  // R_WINNER_READ - 16.
+  logic       read_a_winner;
+  logic       read_b_winner;
+
+  assign read_a_winner = read_a_offset[4];
+  assign read_b_winner = read_b_offset[4];
+
   always_ff @(posedge clk) begin
-    resid_a_read <= read_a_offset < 7'd16 && !read_a_offset[0];
-    resid_a_address <= {slot, luma_mode, read_a_offset[3:1]};
-    resid_b_read <= read_b_offset < 7'd16 && !read_b_offset[0];
-    resid_b_address <= {slot, luma_mode, read_b_offset[3:1]};
+    resid_a_read <= read_a_offset < 7'd32 && !read_a_offset[0];
+    resid_a_address <= {slot, read_a_winner ? luma_mode : 3'(SOURCE_MODE), read_a_offset[3:1]};
+    resid_b_read <= read_b_offset < 7'd32 && !read_b_offset[0];
+    resid_b_address <= {slot, read_b_winner ? luma_mode : 3'(SOURCE_MODE), read_b_offset[3:1]};
   end
 
   // Read data is taken in its first cycle, because the forward path reads the
-  // same macro in the next one. Only the low ten bits are kept, since the
-  // residual is the source minus a 10-bit prediction and the prediction is
+  // same macro in the next one. The array takes the source, and each winner
+  // word turns its entries into the prediction, source minus residual. Only
+  // the low ten bits are kept, since the prediction is a 10-bit value and
   // therefore exact modulo 1024.
   logic       capture_a;
   logic       capture_b;
+  logic       capture_a_winner;
+  logic       capture_b_winner;
   logic [2:0] capture_a_patch;
   logic [2:0] capture_b_patch;
   logic [5:0] capture_a_entry;
   logic [5:0] capture_b_entry;
 
-  assign capture_a       = capture_a_offset < 7'd16 && !capture_a_offset[0];
-  assign capture_b       = capture_b_offset < 7'd16 && !capture_b_offset[0];
-  assign capture_a_patch = capture_a_offset[3:1];
-  assign capture_b_patch = capture_b_offset[3:1];
-  assign capture_a_entry = {capture_a_patch[2:1], 1'b0, capture_a_patch[0], 2'b00};
-  assign capture_b_entry = {capture_b_patch[2:1], 1'b1, capture_b_patch[0], 2'b00};
+  assign capture_a        = capture_a_offset < 7'd32 && !capture_a_offset[0];
+  assign capture_b        = capture_b_offset < 7'd32 && !capture_b_offset[0];
+  assign capture_a_winner = capture_a_offset[4];
+  assign capture_b_winner = capture_b_offset[4];
+  assign capture_a_patch  = capture_a_offset[3:1];
+  assign capture_b_patch  = capture_b_offset[3:1];
+  assign capture_a_entry  = {capture_a_patch[2:1], 1'b0, capture_a_patch[0], 2'b00};
+  assign capture_b_entry  = {capture_b_patch[2:1], 1'b1, capture_b_patch[0], 2'b00};
 
-  logic [63:0][9:0] residual;
+  logic [63:0][9:0] prediction;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (capture_a) begin
-        residual[capture_a_entry + 6'(k)] <= resid_a_data[16*k +: 10];
+        prediction[capture_a_entry + 6'(k)] <= capture_a_winner
+          ? prediction[capture_a_entry + 6'(k)] - resid_a_data[16*k +: 10]
+          : resid_a_data[16*k +: 10];
       end
       if (capture_b) begin
-        residual[capture_b_entry + 6'(k)] <= resid_b_data[16*k +: 10];
+        prediction[capture_b_entry + 6'(k)] <= capture_b_winner
+          ? prediction[capture_b_entry + 6'(k)] - resid_b_data[16*k +: 10]
+          : resid_b_data[16*k +: 10];
       end
     end
   end
@@ -272,7 +289,7 @@ module thebe_rec
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      luma_pred[i] <= luma_src[8*i + int'(pred_column)] - residual[8*i + int'(pred_column)];
+      luma_pred[i] <= prediction[8*i + int'(pred_column)];
     end
   end
 
