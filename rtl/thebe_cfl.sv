@@ -58,6 +58,7 @@ module thebe_cfl
   logic                  clear_next;
   logic                  shift_next;
   logic                  rerun;
+  logic                  survivor_shift;
   logic                  output_load;
 
   assign ac_group = GROUP_BITS'(cycle - 7'(GROUP_ZERO));
@@ -66,6 +67,11 @@ module thebe_cfl
   assign shift_next = cycle >= 7'(SHIFT_FIRST) && cycle <= 7'(SHIFT_LAST);
   assign rerun = cycle >= 7'(RERUN);
   assign output_load = cycle == 7'(OUTPUT_LOAD);
+
+  // Decoded a cycle ahead, because it enables the clock of the held survivors
+  always_ff @(posedge clk) begin
+    survivor_shift <= cycle >= 7'(OUTPUT_LOAD - GROUPS) && cycle < 7'(OUTPUT_LOAD);
+  end
 
   // ==========================================================================
   // Plane inputs
@@ -208,26 +214,26 @@ module thebe_cfl
   // Survivor outputs
   // ==========================================================================
 
-  // All groups but the last wait in a shift register and the last comes
-  // straight from unit 0, so the 16 pixels load on one edge and the previous
-  // job's survivors stay valid up to it.
-  logic [PLANES-1:0][GROUPS-2:0][PIXELS-1:0][9:0]   staged_pred;
-  logic [PLANES-1:0][GROUPS-2:0][PIXELS-1:0][10:0]  staged_residual;
-  logic [PLANES-1:0][5:0]                           held_alpha;
-  logic [PLANES-1:0][15:0][9:0]                     held_pred;
-  logic [PLANES-1:0][15:0][10:0]                    held_residual;
+  // The survivor groups shift straight into the held registers in the
+  // GROUPS cycles up to the output load, which the previous job's readers
+  // have left by then: the forward path takes the residual rows up to O 2
+  // and the reconstruction the prediction up to O 40. The alpha is read at
+  // O 48 and loads only at the output load.
+  logic [PLANES-1:0][5:0]         held_alpha;
+  logic [PLANES-1:0][15:0][9:0]   held_pred;
+  logic [PLANES-1:0][15:0][10:0]  held_residual;
 
   for (genvar p = 0; p < PLANES; p++) begin : g_output
     always_ff @(posedge clk) begin
-      staged_pred[p] <= {survivor_pred[p], staged_pred[p][GROUPS-2:1]};
-      staged_residual[p] <= {survivor_residual[p], staged_residual[p][GROUPS-2:1]};
+      if (survivor_shift) begin
+        held_pred[p] <= {survivor_pred[p], held_pred[p][15:PIXELS]};
+        held_residual[p] <= {survivor_residual[p], held_residual[p][15:PIXELS]};
+      end
     end
 
     always_ff @(posedge clk) begin
       if (output_load) begin
         held_alpha[p] <= survivor[p];
-        held_pred[p] <= {survivor_pred[p], staged_pred[p]};
-        held_residual[p] <= {survivor_residual[p], staged_residual[p]};
       end
     end
   end
