@@ -306,6 +306,16 @@ module thebe_ird
     end
   end
 
+  // Each residual read port serves one unit a cycle. The forward path owns
+  // the even cycles of macro A and the odd cycles of macro B, stage R the
+  // others.
+  always_ff @(posedge clk) begin
+    if (!stall[REGION_PRED] && !rst) begin
+      assert (!(fwd_a_read && rec_a_read) && !(fwd_b_read && rec_b_read))
+      else $error("residual read port asked twice at cycle %0d", cycle);
+    end
+  end
+
   // Forward path and decisions
   thebe_fwd u_fwd (
     .clk             (gated_clk[REGION_FWD]),
