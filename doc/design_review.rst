@@ -157,29 +157,32 @@ R30  The estimate of 17,450 um2 of cells needs    moderate Change M (clock-gate 
      534 rows, a die of 43,463 um2. The header             area, -524 um2 on the 1.1 RTL) joins the     um2 (run record 17); floorplan check in CI
      reserve frees nothing, and the base netlist           plan. The base is the 1.1 netlist, and the
      was not named                                         header reserve is dropped
-R31  A 15 x 16 multiply with magnitude, clip and  moderate Two register stages: row select, magnitude   Synthesis timing of the dequantizer paths;
-     sign in one stage takes about 300 to 450 ps           and partial products, then add, clip and     sign-off slack at SS
-     more than an inverse-DCT rank, which met              sign
-     with +7.9 ps
-R32  The shared dequantizers had no cycles. Four  moderate Eight dequantizers, luma rows at R 20 to 27  Assertion that luma and chroma rows never
-     of them need R 20 to 35 for luma and O 28 to          and chroma rows at O 28 to 35, edge data at  enter the dequantizers in one cycle;
-     35 for chroma, in the same window                     R 58 and O 42. The four-dequantizer reserve  workload under random stall
-                                                           is dropped
+R31  A 15 x 16 multiply with magnitude, clip and  moderate Two register stages, the row select with its Synthesis timing of the dequantizer paths
+     sign in one stage takes about 300 to 450 ps           step, then the multiply, with the clip at    (run record 17); sign-off slack at SS
+     more than an inverse-DCT rank, which met              the inverse transform's input. A one-stage
+     with +7.9 ps                                          dequantizer missed by 260 ps at synthesis
+R32  The shared dequantizers had no cycles. Four  moderate Eight dequantizers, luma rows at R 20 to 27  Fixed cycles of the window counter in the
+     of them need R 20 to 35 for luma and O 28 to          and chroma row pairs at O 28 to 31, chroma   RTL's schedule constants; workload under
+     35 for chroma, in the same window                     edge data at O 42 and luma edge data still   random stall
+                                                           at R 56. The four-dequantizer reserve is
+                                                           dropped
 R33  Unit outputs held for less than a window     minor    Section 6.2 allows the span stated, the      Workload (first-beat phase); documents
      broke the stability rule of section 6.2, the          lifetimes are corrected, R 50, C 50, the
      lifetimes of section 2.4 and the events of            mode closes and the survivor shift are in
      section 2.2 were incomplete, and "offered at          the schedule, and beat k is on the port from
      O 40" left the first port cycle open                  the edge that ends O 40 + k
-R34  The interface did not list the source words  minor    Both rows added to the interface             Assertions that stage P never writes a
-     against the residual slot, nor the shared             specification, section 7                     source word before stage R has read it,
-     read ports                                                                                         and that no read port takes two requests
+R34  The interface did not list the source words  minor    Both rows added to the interface             Assertions in the top level that stage P
+     against the residual slot, nor the shared             specification, section 7                     never writes a source word before stage R
+     read ports                                                                                         has read it, and that no residual read
+                                                                                                        port serves two units in a cycle, each
+                                                                                                        seen to fail on a shifted schedule
 R35  The macro positions of section 8.2 were      minor    Positions from the row's west end, with the  Floorplan check in CI
      those of the 1.0 die, 8.1 um off on a 291.6           row centred on the north edge
      um die
 R36  A table write that the APB slave takes on    moderate rst_n must stay low for at least four pclk   APB unit bench: such a write never takes
-     the first two pclk edges after rst_n falls            periods (20 ns)                              effect for pulses of 20 ns and more (make
-     reaches the core after a reset of two clk                                                          unit, in CI)
-     cycles has ended, takes effect and ends with
+     the first two pclk edges after rst_n falls            periods (20 ns)                              effect for pulses of 20 ns and more, and
+     reaches the core after a reset of two clk                                                          make unit_bad fails it on a slave that
+     cycles has ended, takes effect and ends with                                                       never aborts (run record 18, in CI)
      PSLVERR, against the interface's rule
      (section 5.1). It holds on every release
      since 21bab62

@@ -105,7 +105,7 @@ R     21 to 36     Winner residual reads, patch p at 21 + 2p (macro A) and
                    22 + 2p (macro B)
 R     50           Winner's levels, D, R and J copied from the best set to
                    u_rec, on the edge on which the next job's mode 0 closes
-R     58           Luma edge data valid at the edge unit
+R     56           Luma edge data valid at the edge unit
 R     60, 61       Luma line-buffer read of the words to be merged
 R     64, 65       Luma line-buffer writes
 R     66           Subsampled-luma write, left-column store luma write
@@ -118,7 +118,8 @@ C     50           Luma levels, D, R and J copied to the set of stage O
 C     62 to 77     Survivor pixels shift into the held registers
 C     78           Survivors valid (alpha, prediction, residual)
 O     28           Chroma decision valid
-O     28 to 35     Chroma level rows enter the dequantizers
+O     28 to 31     Chroma level row pairs enter the dequantizers, Cb rows
+                   0 and 1, Cb rows 2 and 3, then the same for Cr
 O     42           Chroma edge data valid at the edge unit
 O     44, 45       Chroma line-buffer reads of the words to be merged
 O     48, 49       Chroma line-buffer writes
@@ -229,11 +230,13 @@ The changes, marked by letter in the table, are the following.
   job in stage R and chroma with those of the job in stage O. The luma rows
   (stage R) and the chroma rows (stage O) fall in different cycles and share
   eight dequantizers. A dequantizer takes two register stages: the first
-  selects the row, takes the magnitude of each level and forms the partial
-  products, and the second adds them, clips and restores the sign. The luma
-  rows enter at R 20 to 27, one a cycle, and the chroma rows at O 28 to 35,
-  so the inverse transforms start two cycles later than in release 1.1 and
-  the luma and chroma edge data are valid at R 58 and O 42.
+  selects the row and registers its levels with their step, and the second
+  multiplies, keeping the low 24 bits of the product. The clip of section
+  5.4 stands at the inverse transform's input. The luma rows enter at R 20
+  to 27, one a cycle, and the chroma row pairs at O 28 to 31, so the inverse
+  transforms start two cycles later than in release 1.1 (R 22 and O 30).
+  The chroma edge data are valid at O 42, and the luma edge data stay at
+  R 56.
 * (B) Stage R takes the luma source from the residual macros. The predictor
   writes the job's 64 source pixels into the unused mode index 5 of its slot
   at P 70 to 77, in the residual layout (section 4.3). Stage R reads them at
@@ -245,7 +248,7 @@ The changes, marked by letter in the table, are the following.
   u_rec at R 50, before the next job's first mode closes at T 50, and from
   there to the set of stage O at C 50, so the luma decision set of u_fwd is
   not needed. The reconstructed pixels keep their two sets, because the
-  transpose buffer is taken by the next job at R 25.
+  transpose buffer is taken by the next job at R 27.
 * (M) Synthesis chooses the clock-gate cell and the number of registers
   behind each gate by area per register, in place of ICGx1 on banks of six.
   On the release 1.1 RTL this put ICGx5 on banks of 10 to 32 registers and
