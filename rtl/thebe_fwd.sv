@@ -24,11 +24,11 @@ module thebe_fwd
   output logic [3:0][6:0]   rate_index,
   input  logic [3:0][7:0]   rate_entry,
 
-  output logic [2:0]        luma_mode,
-  output logic [63:0][15:0] luma_levels,
-  output logic [31:0]       luma_dist,
-  output logic [15:0]       luma_rate,
-  output logic [31:0]       luma_cost,
+  output logic [2:0]        best_mode,
+  output logic [63:0][15:0] best_levels,
+  output logic [31:0]       best_dist,
+  output logic [15:0]       best_rate,
+  output logic [31:0]       best_cost,
 
   output logic [15:0][15:0] cb_levels,
   output logic [15:0][15:0] cr_levels,
@@ -49,8 +49,8 @@ module thebe_fwd
   // previous block's columns twice each, so the column pass delivers luma
   // coefficients at 25 to 104 (four a cycle, even frequencies first) and
   // chroma at 9 to 16 of the next window, Cb first in each pair of cycles.
-  // The luma cost of mode 4 is compared at 18 and the Cr cost at 26, each
-  // one cycle before its result loads.
+  // The luma cost of mode 4 is compared at 18, and the Cr cost at 26, one
+  // cycle before the chroma results load.
   localparam logic [6:0] LAST_CYCLE               = 7'(WINDOW - 1);
   localparam logic [6:0] READ_END                 = 7'd80;
   localparam logic [6:0] CHROMA_ROW_FIRST         = 7'd84;
@@ -70,8 +70,8 @@ module thebe_fwd
   localparam logic [6:0] LUMA_PARAMETER_LOAD      = 7'd20;
   localparam logic [6:0] CHROMA_PARAMETER_LOAD    = 7'd48;
 
-  // Decisions load on the edge that ends the cycle before they are valid
-  localparam logic [6:0] LUMA_LOAD                = 7'(R_DECISION - 1);
+  // The chroma results load on the edge that ends the cycle before they are
+  // valid
   localparam logic [6:0] CHROMA_LOAD              = 7'(O_DECISION - 1);
 
   // ==========================================================================
@@ -429,36 +429,47 @@ module thebe_fwd
   // Level sets and decisions
   // ==========================================================================
 
-  logic luma_load;
   logic chroma_load;
+  logic luma_close;
 
   always_ff @(posedge clk) begin
-    luma_load   <= (next_cycle == LUMA_LOAD);
     chroma_load <= (next_cycle == CHROMA_LOAD);
+  end
+
+  assign luma_close = tag[10].valid && !tag[10].chroma && tag[10].last;
+
+  // Stage R reads the best set from R 20 on, and u_rec carries it on the edge
+  // that ends R 50, on which the next job's mode 0 closes. No mode may close
+  // in between.
+  always_ff @(posedge clk) begin
+    if (luma_close) begin
+      assert (cycle < 7'(R_DECISION - 1) || cycle >= 7'(R_LUMA_CARRY))
+      else $error("luma mode %0d closed at cycle %0d, while stage R reads the best set",
+                  tag[10].mode, cycle);
+    end
   end
 
   // Levels are written at stage 9, one cycle before the block's cost is
   // compared, and the next block's first write lands on the compare edge.
   thebe_fwd_store u_store (
     .clk                (clk),
-    .luma_load          (luma_load),
     .chroma_load        (chroma_load),
     .write              (tag[9].valid),
     .write_phase        (tag[9].phase),
     .write_column       (tag[9].column),
     .write_level        (lane_level),
-    .luma_close         (tag[10].valid && !tag[10].chroma && tag[10].last),
+    .luma_close         (luma_close),
     .luma_close_mode    (tag[10].mode),
     .chroma_close       (tag[10].valid && tag[10].chroma && tag[10].last),
     .chroma_close_plane (tag[10].phase),
     .block_rate         (block_rate),
     .block_distortion   (block_distortion),
     .block_cost         (block_cost),
-    .luma_mode          (luma_mode),
-    .luma_levels        (luma_levels),
-    .luma_dist          (luma_dist),
-    .luma_rate          (luma_rate),
-    .luma_cost          (luma_cost),
+    .best_mode          (best_mode),
+    .best_levels        (best_levels),
+    .best_dist          (best_dist),
+    .best_rate          (best_rate),
+    .best_cost          (best_cost),
     .cb_levels          (cb_levels),
     .cr_levels          (cr_levels),
     .cb_rate            (cb_rate),

@@ -1,10 +1,9 @@
 // ----------------------------------------------------------------------------
-// thebe_fwd_store.sv  Level sets, luma decision and chroma results
+// thebe_fwd_store.sv  Level sets, best luma mode and chroma results
 // ----------------------------------------------------------------------------
 
 module thebe_fwd_store (
   input  logic              clk,
-  input  logic              luma_load,
   input  logic              chroma_load,
 
   input  logic              write,
@@ -20,11 +19,11 @@ module thebe_fwd_store (
   input  logic [31:0]       block_distortion,
   input  logic [31:0]       block_cost,
 
-  output logic [2:0]        luma_mode,
-  output logic [63:0][15:0] luma_levels,
-  output logic [31:0]       luma_dist,
-  output logic [15:0]       luma_rate,
-  output logic [31:0]       luma_cost,
+  output logic [2:0]        best_mode,
+  output logic [63:0][15:0] best_levels,
+  output logic [31:0]       best_dist,
+  output logic [15:0]       best_rate,
+  output logic [31:0]       best_cost,
   output logic [15:0][15:0] cb_levels,
   output logic [15:0][15:0] cr_levels,
   output logic [15:0]       cb_rate,
@@ -60,37 +59,20 @@ module thebe_fwd_store (
   // Best luma mode so far
   // ==========================================================================
 
-  logic [63:0][15:0] best_levels;
-  logic [2:0]        best_mode;
-  logic [31:0]       best_distortion;
-  logic [15:0]       best_rate;
-  logic [31:0]       best_cost;
-  logic              better;
+  // After the mode 4 close this is the luma decision, which stage R reads
+  // until the next job's mode 0 close.
+  logic better;
 
   // The lower mode wins a tie
   assign better = (luma_close_mode == 3'd0) || (block_cost < best_cost);
 
   always_ff @(posedge clk) begin
     if (luma_close && better) begin
-      best_levels     <= current_levels;
-      best_mode       <= luma_close_mode;
-      best_distortion <= block_distortion;
-      best_rate       <= block_rate;
-      best_cost       <= block_cost;
-    end
-  end
-
-  // ==========================================================================
-  // Luma decision
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (luma_load) begin
-      luma_mode   <= best_mode;
-      luma_levels <= best_levels;
-      luma_dist   <= best_distortion;
-      luma_rate   <= best_rate;
-      luma_cost   <= best_cost;
+      best_levels <= current_levels;
+      best_mode   <= luma_close_mode;
+      best_dist   <= block_distortion;
+      best_rate   <= block_rate;
+      best_cost   <= block_cost;
     end
   end
 

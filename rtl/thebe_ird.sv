@@ -115,12 +115,12 @@ module thebe_ird
   logic                 table_acknowledge;
   logic [31:0]          table_read_data;
 
-  // Luma decision
-  logic [2:0]           luma_mode;
-  logic [63:0][15:0]    luma_levels;
-  logic [31:0]          luma_dist;
-  logic [15:0]          luma_rate;
-  logic [31:0]          luma_cost;
+  // Best luma mode, the luma decision from R 19 to R 50
+  logic [2:0]           best_mode;
+  logic [63:0][15:0]    best_levels;
+  logic [31:0]          best_dist;
+  logic [15:0]          best_rate;
+  logic [31:0]          best_cost;
 
   // Chroma decision
   logic [15:0][15:0]    cb_levels;
@@ -333,11 +333,11 @@ module thebe_ird
     .cr_residual     (cr_residual),
     .rate_index      (rate_index),
     .rate_entry      (rate_entry),
-    .luma_mode       (luma_mode),
-    .luma_levels     (luma_levels),
-    .luma_dist       (luma_dist),
-    .luma_rate       (luma_rate),
-    .luma_cost       (luma_cost),
+    .best_mode       (best_mode),
+    .best_levels     (best_levels),
+    .best_dist       (best_dist),
+    .best_rate       (best_rate),
+    .best_cost       (best_cost),
     .cb_levels       (cb_levels),
     .cr_levels       (cr_levels),
     .cb_rate         (cb_rate),
@@ -374,11 +374,11 @@ module thebe_ird
     .slot            (slot),
     .header_r        (header_r),
     .header_o        (header_o),
-    .luma_mode       (luma_mode),
-    .luma_levels     (luma_levels),
-    .luma_dist       (luma_dist),
-    .luma_rate       (luma_rate),
-    .luma_cost       (luma_cost),
+    .best_mode       (best_mode),
+    .best_levels     (best_levels),
+    .best_dist       (best_dist),
+    .best_rate       (best_rate),
+    .best_cost       (best_cost),
     .resid_a_read    (rec_a_read),
     .resid_a_address (rec_a_address),
     .resid_b_read    (rec_b_read),
@@ -431,6 +431,33 @@ module thebe_ird
     .beat_valid      (beat_valid),
     .beat_data       (beat_data)
   );
+
+  // Stage O's luma set is loaded again at O 50, so every beat that reads it
+  // must be formed by then. Each such beat must still match the set in the
+  // cycle after it was formed. The comparison is exact, because without a
+  // written rate table the costs are unknown in four-state simulation.
+  logic [6:0] beat_index;
+  logic [2:0] level_row;
+
+  assign beat_index = cycle - 7'(O_BEAT_FIRST);
+  assign level_row  = 3'(beat_index - 7'd2);
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && !rst) begin
+      if (beat_index == 7'd0) begin
+        assert (beat_data[34:32] === o_luma_mode && beat_data[127:64] === {o_luma_dist, o_luma_cost})
+        else $error("luma mode, D or J changed after record beat 0 was formed, at cycle %0d", cycle);
+      end
+      if (beat_index == 7'd1) begin
+        assert (beat_data[15:0] === o_luma_rate)
+        else $error("luma R changed after record beat 1 was formed, at cycle %0d", cycle);
+      end
+      if (beat_index >= 7'd2 && beat_index <= 7'd9) begin
+        assert (beat_data === o_luma_levels[8*level_row +: 8])
+        else $error("luma levels changed after beat %0d was formed, at cycle %0d", beat_index, cycle);
+      end
+    end
+  end
 
   // Output register and skid buffer
   thebe_out u_out (

@@ -25,6 +25,7 @@ package thebe_pkg;
   // Window schedule, stage T
   localparam int T_LUMA_READ   = 0;
   localparam int T_CHROMA_TAKE = 80;
+  localparam int T_MODE_CLOSE  = 50;
 
   // Window schedule, stage R
   localparam int R_DECISION    = 20;
@@ -34,19 +35,21 @@ package thebe_pkg;
   localparam int R_LINE_READ   = 60;
   localparam int R_LINE_WRITE  = 64;
   localparam int R_SUB_WRITE   = 66;
+  localparam int R_LUMA_CARRY  = T_MODE_CLOSE;
 
   // Window schedule, stage C
   localparam int C_SUB_READ    = 0;
   localparam int C_LINE_READ   = 0;
   localparam int C_AC_READY    = 12;
   localparam int C_SURVIVOR    = 78;
+  localparam int C_LUMA_CARRY  = 50;
 
   // Window schedule, stage O
   localparam int O_DECISION    = 28;
   localparam int O_EDGE_READY  = 42;
   localparam int O_LINE_READ   = 44;
   localparam int O_LINE_WRITE  = 48;
-  localparam int O_BEAT_FIRST  = 48;
+  localparam int O_BEAT_FIRST  = 40;
   localparam int RESULT_BEATS  = 26;
   localparam int INPUT_BEATS   = 14;
 

@@ -11,11 +11,11 @@ module thebe_rec
   input  job_header_t       header_r,
   input  job_header_t       header_o,
 
-  input  logic [2:0]        luma_mode,
-  input  logic [63:0][15:0] luma_levels,
-  input  logic [31:0]       luma_dist,
-  input  logic [15:0]       luma_rate,
-  input  logic [31:0]       luma_cost,
+  input  logic [2:0]        best_mode,
+  input  logic [63:0][15:0] best_levels,
+  input  logic [31:0]       best_dist,
+  input  logic [15:0]       best_rate,
+  input  logic [31:0]       best_cost,
 
   output logic              resid_a_read,
   output logic [6:0]        resid_a_address,
@@ -191,7 +191,7 @@ module thebe_rec
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       if (!dequant_chroma) begin
-        dequant_level[lane] <= luma_levels[8*int'(dequant_row) + lane];
+        dequant_level[lane] <= best_levels[8*int'(dequant_row) + lane];
       end
       else if (dequant_plane) begin
         dequant_level[lane] <= cr_levels[8*int'(dequant_half) + lane];
@@ -236,9 +236,9 @@ module thebe_rec
 
   always_ff @(posedge clk) begin
     resid_a_read <= read_a_offset < 7'd32 && !read_a_offset[0];
-    resid_a_address <= {slot, read_a_winner ? luma_mode : 3'(SOURCE_MODE), read_a_offset[3:1]};
+    resid_a_address <= {slot, read_a_winner ? best_mode : 3'(SOURCE_MODE), read_a_offset[3:1]};
     resid_b_read <= read_b_offset < 7'd32 && !read_b_offset[0];
-    resid_b_address <= {slot, read_b_winner ? luma_mode : 3'(SOURCE_MODE), read_b_offset[3:1]};
+    resid_b_address <= {slot, read_b_winner ? best_mode : 3'(SOURCE_MODE), read_b_offset[3:1]};
   end
 
   // Read data is taken in its first cycle, because the forward path reads the
@@ -382,28 +382,47 @@ module thebe_rec
   // Luma result carried through stages C and O
   // ---------------------------------------------------------------------------
 
+  // The winner's levels, D, R and J are copied from the best set on the edge
+  // on which the next job's mode 0 replaces it, and on to the set of stage O
+  // a window later, before the carried set is loaded again. The pixels wait
+  // for the window end, because the transpose buffer holds them until then.
   logic [2:0]        carried_mode;
   logic [31:0]       carried_dist;
   logic [15:0]       carried_rate;
   logic [31:0]       carried_cost;
   logic [63:0][15:0] carried_levels;
   logic [63:0][9:0]  carried_recon;
+  logic              luma_carry;
+  logic              stage_o_carry;
+
+  // Decoded a cycle ahead, because they enable the clocks of whole sets
+  always_ff @(posedge clk) begin
+    luma_carry    <= cycle == 7'(R_LUMA_CARRY - 1);
+    stage_o_carry <= cycle == 7'(C_LUMA_CARRY - 1);
+  end
 
   always_ff @(posedge clk) begin
-    if (cycle == 7'(CARRY)) begin
-      carried_mode <= luma_mode;
-      carried_dist <= luma_dist;
-      carried_rate <= luma_rate;
-      carried_cost <= luma_cost;
-      carried_levels <= luma_levels;
-      for (int i = 0; i < 64; i++) begin
-        carried_recon[i] <= luma_transpose[i][9:0];
-      end
+    if (luma_carry) begin
+      carried_mode <= best_mode;
+      carried_dist <= best_dist;
+      carried_rate <= best_rate;
+      carried_cost <= best_cost;
+      carried_levels <= best_levels;
+    end
+    if (stage_o_carry) begin
       o_luma_mode <= carried_mode;
       o_luma_dist <= carried_dist;
       o_luma_rate <= carried_rate;
       o_luma_cost <= carried_cost;
       o_luma_levels <= carried_levels;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cycle == 7'(CARRY)) begin
+      for (int i = 0; i < 64; i++) begin
+        carried_recon[i] <= luma_transpose[i][9:0];
+      end
       o_luma_recon <= carried_recon;
     end
   end
