@@ -20,7 +20,8 @@ module thebe_rate (
   logic [127:0][7:0]     entries;
   logic                  request_synced;
   logic                  request_start;
-  logic                  write_enable;
+  logic                  request_taken;
+  logic [31:0]           word_write;
 
   // ==========================================================================
   // Handshake from the APB clock domain
@@ -35,13 +36,17 @@ module thebe_rate (
     .q   (request_synced)
   );
 
-  assign request_start = request_synced & ~table_acknowledge;
+  // The acknowledge rises on the edge that writes the word, and falls after
+  // the request.
+  assign request_start = request_synced & ~request_taken & ~table_acknowledge;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      request_taken     <= 1'b0;
       table_acknowledge <= 1'b0;
     end else begin
-      table_acknowledge <= request_synced;
+      request_taken     <= request_start;
+      table_acknowledge <= request_taken | (table_acknowledge & request_synced);
     end
   end
 
@@ -50,21 +55,28 @@ module thebe_rate (
   // ==========================================================================
 
   // Address and data are held by the APB side from before the request rose.
-  // The whole word is written on one edge, and never while the core reset is
-  // applied.
-  assign write_enable = request_start & table_write & ~rst;
-
+  // The word select is registered in this domain, a cycle before the write,
+  // so that each word's enable comes from core registers alone and can gate
+  // its clock. The whole word is written on one edge, and never while the
+  // core reset is applied.
   always_ff @(posedge clk) begin
-    if (request_start && !table_write) begin
-      table_read_data <= words[table_address];
+    for (int word = 0; word < 32; word++) begin
+      word_write[word] <= request_start && table_write && table_address == 5'(word);
     end
   end
 
   for (genvar word = 0; word < 32; word++) begin : g_word
     always_ff @(posedge clk) begin
-      if (write_enable && table_address == 5'(word)) begin
+      if (word_write[word] && !rst) begin
         words[word] <= table_write_data;
       end
+    end
+  end
+
+  // A write loads the read data too, which the APB side then ignores
+  always_ff @(posedge clk) begin
+    if (request_start) begin
+      table_read_data <= words[table_address];
     end
   end
 
