@@ -34,6 +34,12 @@ set_keep_registers
 # the scan chains.
 set_keep_hierarchy {thebe_sync* thebe_reset_sync*}
 
+# The area of each unit is measured on a netlist whose cells are grouped by
+# module after optimization across the borders, and never used for layout.
+if {[info exists env(SYNTH_BY_MODULE)]} {
+  set_keep_hierarchy -all -across
+}
+
 # Design and constraints
 read_rtl -top $top -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
@@ -57,6 +63,9 @@ write_hints $out/hints
 report_results
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
+if {[info exists env(SYNTH_BY_MODULE)]} {
+  report_cell_usage > $out/cells_by_module.txt
+}
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 
