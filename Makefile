@@ -64,6 +64,27 @@ $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).sdc $(SYNTH_DIR)/synchronizers.t
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
 
+# Flops and area of each unit, from a synthesis whose cells are grouped by
+# module, with flops costed as their SDFH twins and the die by the outline
+# rule
+UNIT_AREA_DIR   := $(BUILD)/unit_area
+UNIT_AREA_LEFS  := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,\
+                   $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: unit_area
+
+unit_area: $(UNIT_AREA_DIR)/units.txt
+	cat $<
+
+$(UNIT_AREA_DIR)/units.txt: $(STAMPS)/synth.hash scripts/unit_area.py
+	rm -rf $(UNIT_AREA_DIR)
+	mkdir -p $(UNIT_AREA_DIR)
+	SYNTH_BY_MODULE=1 $(SYNTH_RUN) $(DESIGN) $(UNIT_AREA_DIR) constraints/func.sdc $(RTL) \
+	  > $(UNIT_AREA_DIR)/synth.log 2>&1 || (tail -20 $(UNIT_AREA_DIR)/synth.log; exit 1)
+	python3 scripts/unit_area.py $(UNIT_AREA_DIR)/cells_by_module.txt $(UNIT_AREA_LEFS) > $@.new
+	mv $@.new $@
+
 # ----------------------------------------------------------------------------
 # Floorplan: outline, pins, scan flops, macros, taps and power grid
 # ----------------------------------------------------------------------------
