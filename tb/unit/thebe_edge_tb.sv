@@ -73,7 +73,6 @@ module thebe_edge_tb;
   job_header_t       header_c;
   job_header_t       header_o;
   logic [63:0][9:0]  luma_p;
-  logic [63:0][9:0]  luma_r;
   logic [15:0][9:0]  cb_c;
   logic [15:0][9:0]  cr_c;
   logic [8:0][9:0]   above;
@@ -109,7 +108,6 @@ module thebe_edge_tb;
     .header_c       (header_c),
     .header_o       (header_o),
     .luma_p         (luma_p),
-    .luma_r         (luma_r),
     .cb_c           (cb_c),
     .cr_c           (cr_c)
   );
@@ -575,11 +573,6 @@ module thebe_edge_tb;
         if (luma_p[i] !== 10'(luma_pixel(pipe[P], i / 8, i % 8))) fail($sformatf("luma_p[%0d] of job %0d", i, pipe[P]));
       end
     end
-    if (pipe[R] >= 0) begin
-      for (int i = 0; i < 64; i++) begin
-        if (luma_r[i] !== 10'(luma_pixel(pipe[R], i / 8, i % 8))) fail($sformatf("luma_r[%0d] of job %0d", i, pipe[R]));
-      end
-    end
     if (pipe[C] >= 0) begin
       for (int i = 0; i < 16; i++) begin
         if (cb_c[i] !== 10'(chroma_pixel(0, pipe[C], i / 4, i % 4))) fail($sformatf("cb_c[%0d] of job %0d", i, pipe[C]));
@@ -674,16 +667,16 @@ module thebe_edge_tb;
   always @(posedge clk) begin
     if (!rst && !stall) begin
       if ((u_edge.y0_request || u_edge.y1_request) && u_edge.luma_write) begin
-        if (!(cycle inside {7'd64, 7'd65}) || pipe[R] < 0) fail("luma line write out of place");
+        if (!(cycle inside {7'(R_LINE_WRITE), 7'(R_LINE_WRITE + 1)}) || pipe[R] < 0) fail("luma line write out of place");
         if (u_edge.y0_request && u_edge.y0_write_data[63:50] != 0) fail("luma word bits 63:50 not zero");
         if (u_edge.y1_request && u_edge.y1_write_data[63:50] != 0) fail("luma word bits 63:50 not zero");
       end
       if (u_edge.chroma_request && u_edge.chroma_write) begin
-        if (!(cycle inside {7'd48, 7'd49}) || pipe[O] < 0) fail("chroma line write out of place");
+        if (!(cycle inside {7'(O_LINE_WRITE), 7'(O_LINE_WRITE + 1)}) || pipe[O] < 0) fail("chroma line write out of place");
         if (u_edge.cb_write_data[63:50] != 0 || u_edge.cr_write_data[63:50] != 0) fail("chroma word bits 63:50 not zero");
       end
       if (u_edge.sub_request && u_edge.sub_write) begin
-        if (cycle != 7'd66 || pipe[R] < 0) fail("subsampled-luma write out of place");
+        if (cycle != 7'(R_SUB_WRITE) || pipe[R] < 0) fail("subsampled-luma write out of place");
       end
     end
   end
