@@ -35,83 +35,171 @@ module thebe_dec_tb;
 
   always #0.5 clk = ~clk;
 
-  // Window counter and job stimulus, new fields at every window start
-  int windows = 0;
+  // ==========================================================================
+  // Jobs and stimulus
+  // ==========================================================================
+
+  // Job w is in stage O in window w. Each group of inputs changes to the
+  // next job's values at the edge where its source loads it, so a field read
+  // outside its span gives the wrong job's value.
+  localparam int WINDOWS = 40;
+
+  typedef struct packed {
+    logic              valid;
+    job_header_t       header;
+    logic [2:0]        luma_mode;
+    logic [31:0]       luma_dist;
+    logic [15:0]       luma_rate;
+    logic [31:0]       luma_cost;
+    logic [63:0][15:0] luma_levels;
+    logic [63:0][9:0]  luma_recon;
+    logic [15:0][15:0] cb_levels;
+    logic [15:0][15:0] cr_levels;
+    logic [15:0]       cb_rate;
+    logic [15:0]       cr_rate;
+    logic [31:0]       cb_cost;
+    logic [31:0]       cr_cost;
+    logic [5:0]        cb_alpha;
+    logic [5:0]        cr_alpha;
+    logic [15:0][9:0]  cb_recon;
+    logic [15:0][9:0]  cr_recon;
+  } job_t;
+
+  job_t job [WINDOWS + 2];
+  int   windows = 0;
+
+  function automatic job_t random_job(input int w);
+    job_t result;
+    result.valid     = (w % 4 != 3) && (w != 0);
+    result.header    = job_header_t'({$urandom(), $urandom(), $urandom(), $urandom(), $urandom(),
+                                      $urandom(), $urandom()});
+    result.luma_mode = 3'($urandom_range(4));
+    result.luma_dist = $urandom();
+    result.luma_rate = 16'($urandom());
+    result.luma_cost = $urandom();
+    result.cb_rate   = 16'($urandom());
+    result.cr_rate   = 16'($urandom());
+    result.cb_cost   = $urandom();
+    result.cr_cost   = $urandom();
+    result.cb_alpha  = (w % 5 == 0) ? 6'd0 : 6'($urandom_range(33) - 16);
+    result.cr_alpha  = (w % 5 == 0 || w % 5 == 1) ? 6'd0 : 6'($urandom_range(33) - 16);
+    for (int i = 0; i < 64; i++) begin
+      result.luma_levels[i] = 16'($urandom());
+      result.luma_recon[i]  = 10'($urandom());
+    end
+    for (int i = 0; i < 16; i++) begin
+      result.cb_levels[i] = 16'($urandom());
+      result.cr_levels[i] = 16'($urandom());
+      result.cb_recon[i]  = 10'($urandom());
+      result.cr_recon[i]  = 10'($urandom());
+    end
+    return result;
+  endfunction
+
+  // Stage header and luma reconstruction, whole window
+  task automatic drive_window(input job_t next);
+    o_valid    <= next.valid;
+    header_o   <= next.header;
+    luma_recon <= next.luma_recon;
+  endtask
+
+  // Luma result data, C 51 to O 50
+  task automatic drive_luma(input job_t next);
+    luma_mode   <= next.luma_mode;
+    luma_dist   <= next.luma_dist;
+    luma_rate   <= next.luma_rate;
+    luma_cost   <= next.luma_cost;
+    luma_levels <= next.luma_levels;
+  endtask
+
+  // Survivor alphas, C 78 to O 77
+  task automatic drive_alpha(input job_t next);
+    cb_alpha <= next.cb_alpha;
+    cr_alpha <= next.cr_alpha;
+  endtask
+
+  // Chroma decision, O 28 to the next O 27
+  task automatic drive_chroma(input job_t next);
+    cb_levels <= next.cb_levels;
+    cr_levels <= next.cr_levels;
+    cb_rate   <= next.cb_rate;
+    cr_rate   <= next.cr_rate;
+    cb_cost   <= next.cb_cost;
+    cr_cost   <= next.cr_cost;
+  endtask
+
+  // Chroma reconstruction, O 42 to O 95
+  task automatic drive_chroma_recon(input job_t next);
+    cb_recon <= next.cb_recon;
+    cr_recon <= next.cr_recon;
+  endtask
 
   always @(posedge clk) begin
-    cycle <= (cycle == 7'd95) ? 7'd0 : cycle + 7'd1;
-    if (cycle == 7'd95) begin
-      windows++;
-      o_valid  <= (windows % 4 != 3);
-      header_o <= job_header_t'({$urandom(), $urandom(), $urandom(), $urandom(), $urandom(),
-                                 $urandom(), $urandom()});
-      luma_mode <= 3'($urandom_range(4));
-      luma_dist <= $urandom();
-      luma_rate <= 16'($urandom());
-      luma_cost <= $urandom();
-      cb_rate   <= 16'($urandom());
-      cr_rate   <= 16'($urandom());
-      cb_cost   <= $urandom();
-      cr_cost   <= $urandom();
-      cb_alpha  <= (windows % 5 == 0) ? 6'd0 : 6'($urandom_range(33) - 16);
-      cr_alpha  <= (windows % 5 == 0 || windows % 5 == 1) ? 6'd0 : 6'($urandom_range(33) - 16);
-      for (int i = 0; i < 64; i++) begin
-        luma_levels[i] <= 16'($urandom());
-        luma_recon[i]  <= 10'($urandom());
+    cycle <= (cycle == 7'(WINDOW - 1)) ? 7'd0 : cycle + 7'd1;
+    case (int'(cycle))
+      WINDOW - 1: begin
+        drive_window(job[windows + 1]);
+        windows++;
       end
-      for (int i = 0; i < 16; i++) begin
-        cb_levels[i] <= 16'($urandom());
-        cr_levels[i] <= 16'($urandom());
-        cb_recon[i]  <= 10'($urandom());
-        cr_recon[i]  <= 10'($urandom());
-      end
-    end
+      C_LUMA_CARRY:     drive_luma(job[windows + 1]);
+      C_SURVIVOR - 1:   drive_alpha(job[windows + 1]);
+      O_DECISION - 1:   drive_chroma(job[windows]);
+      O_EDGE_READY - 1: drive_chroma_recon(job[windows]);
+      default: ;
+    endcase
   end
 
   // Expected beat from the record layout
-  function automatic logic [127:0] expected_beat(input int beat);
+  function automatic logic [127:0] expected_beat(input job_t expected, input int beat);
     logic [7:0][15:0] fields;
     fields = '0;
     case (beat)
       0: begin
-        fields[0] = {7'b0, header_o.block_x};
-        fields[1] = {6'b0, header_o.block_y};
-        fields[2] = {11'b0, (cb_alpha != 0 || cr_alpha != 0), 1'b0, luma_mode};
-        fields[3] = {8'($signed(cr_alpha)), 8'($signed(cb_alpha))};
-        fields[4] = luma_cost[15:0];
-        fields[5] = luma_cost[31:16];
-        fields[6] = luma_dist[15:0];
-        fields[7] = luma_dist[31:16];
+        fields[0] = {7'b0, expected.header.block_x};
+        fields[1] = {6'b0, expected.header.block_y};
+        fields[2] = {11'b0, (expected.cb_alpha != 0 || expected.cr_alpha != 0), 1'b0, expected.luma_mode};
+        fields[3] = {8'($signed(expected.cr_alpha)), 8'($signed(expected.cb_alpha))};
+        fields[4] = expected.luma_cost[15:0];
+        fields[5] = expected.luma_cost[31:16];
+        fields[6] = expected.luma_dist[15:0];
+        fields[7] = expected.luma_dist[31:16];
       end
       1: begin
-        fields[0] = luma_rate;
-        fields[1] = cb_rate;
-        fields[2] = cr_rate;
-        fields[4] = cb_cost[15:0];
-        fields[5] = cb_cost[31:16];
-        fields[6] = cr_cost[15:0];
-        fields[7] = cr_cost[31:16];
+        fields[0] = expected.luma_rate;
+        fields[1] = expected.cb_rate;
+        fields[2] = expected.cr_rate;
+        fields[4] = expected.cb_cost[15:0];
+        fields[5] = expected.cb_cost[31:16];
+        fields[6] = expected.cr_cost[15:0];
+        fields[7] = expected.cr_cost[31:16];
       end
       default: begin
         for (int f = 0; f < 8; f++) begin
           if (beat < 10) begin
-            fields[f] = luma_levels[8 * (beat - 2) + f];
+            fields[f] = expected.luma_levels[8 * (beat - 2) + f];
           end else if (beat < 12) begin
-            fields[f] = cb_levels[4 * (2 * (beat - 10) + f / 4) + f % 4];
+            fields[f] = expected.cb_levels[4 * (2 * (beat - 10) + f / 4) + f % 4];
           end else if (beat < 14) begin
-            fields[f] = cr_levels[4 * (2 * (beat - 12) + f / 4) + f % 4];
+            fields[f] = expected.cr_levels[4 * (2 * (beat - 12) + f / 4) + f % 4];
           end else if (beat < 22) begin
-            fields[f] = {6'b0, luma_recon[8 * (beat - 14) + f]};
+            fields[f] = {6'b0, expected.luma_recon[8 * (beat - 14) + f]};
           end else if (beat < 24) begin
-            fields[f] = {6'b0, cb_recon[4 * (2 * (beat - 22) + f / 4) + f % 4]};
+            fields[f] = {6'b0, expected.cb_recon[4 * (2 * (beat - 22) + f / 4) + f % 4]};
           end else begin
-            fields[f] = {6'b0, cr_recon[4 * (2 * (beat - 24) + f / 4) + f % 4]};
+            fields[f] = {6'b0, expected.cr_recon[4 * (2 * (beat - 24) + f / 4) + f % 4]};
           end
         end
       end
     endcase
     return fields;
   endfunction
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // Beat k is offered in cycle O_BEAT_FIRST + k
+  localparam int BEAT_LAST = O_BEAT_FIRST + RESULT_BEATS - 1;
 
   int errors = 0;
   int beats_seen = 0;
@@ -120,18 +208,20 @@ module thebe_dec_tb;
   always @(negedge clk) begin
     if (windows >= 1) begin
       logic in_window;
-      in_window = o_valid && cycle >= 7'd48 && cycle <= 7'd73;
+      int   beat;
+      beat = int'(cycle) - O_BEAT_FIRST;
+      in_window = job[windows].valid && int'(cycle) >= O_BEAT_FIRST && int'(cycle) <= BEAT_LAST;
       if (beat_valid !== in_window) begin
         errors++;
         $display("ERROR %t beat valid %b at cycle %0d", $time, beat_valid, cycle);
       end else if (in_window) begin
         beats_seen++;
-        if (beat_data !== expected_beat(int'(cycle) - 48)) begin
+        if (beat_data !== expected_beat(job[windows], beat)) begin
           errors++;
-          $display("ERROR %t beat %0d is %h, expected %h", $time, int'(cycle) - 48, beat_data,
-                   expected_beat(int'(cycle) - 48));
+          $display("ERROR %t beat %0d is %h, expected %h", $time, beat, beat_data,
+                   expected_beat(job[windows], beat));
         end
-        if (cycle == 7'd48 && beat_data[36] === 1'b0) begin
+        if (beat == 0 && beat_data[36] === 1'b0) begin
           cfl_off++;
         end
       end
@@ -139,9 +229,12 @@ module thebe_dec_tb;
   end
 
   initial begin
-    cycle   = 7'd90;
-    o_valid = 1'b0;
-    repeat (96 * 40) @(posedge clk);
+    for (int w = 0; w < WINDOWS + 2; w++) begin
+      job[w] = random_job(w);
+    end
+    cycle = 7'd0;
+    drive_window(job[0]);
+    repeat (WINDOW * WINDOWS) @(posedge clk);
     $display("beats %0d, DC_PRED records %0d", beats_seen, cfl_off);
     if (errors == 0 && beats_seen >= 26 * 20 && beats_seen % 26 == 0 && cfl_off > 3) begin
       $display("1 passed, 0 failed");
