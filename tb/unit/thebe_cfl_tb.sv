@@ -5,13 +5,19 @@
 module thebe_cfl_tb
   import thebe_pkg::*;
 #(
-  parameter int ALPHA_COUNT = 8,
-  parameter int PIXELS      = 4
+  parameter int ALPHA_COUNT = ALPHAS,
+  parameter int PIXELS      = ALPHA_PIXELS
 );
 
   localparam int CASE_WORDS = 118;
   localparam int MAX_CASES  = 4096;
   localparam int MEMORY     = 1 + MAX_CASES * CASE_WORDS;
+
+  // Survivor pixels shift into the held registers one group a cycle up to
+  // C 77, so prediction and residual stay valid only up to the cycle before
+  // the next job's first shift (O 61 at one pixel a cycle). The alpha holds
+  // for a whole window.
+  localparam int HELD_LAST  = C_SURVIVOR - 16 / PIXELS - 1;
 
   // Stage C window, one case per window
   logic              clk = 1'b0;
@@ -33,6 +39,7 @@ module thebe_cfl_tb
   logic [31:0]       vectors [MEMORY];
   int                cases;
   int                checks;
+  int                held_checks;
   int                errors;
 
   thebe_cfl #(
@@ -110,8 +117,8 @@ module thebe_cfl_tb
   // Checks
   // ==========================================================================
 
-  // Survivors of the job in window n are checked at every cycle from C 78 of
-  // window n to cycle 77 of window n + 1.
+  // Survivors of the job in window n are checked from C 78 of window n, the
+  // alpha up to cycle 77 of window n + 1 and the rest up to HELD_LAST.
   task automatic compare(string name, int index, int element, int got, int expected);
     if (got != expected) begin
       errors++;
@@ -130,20 +137,24 @@ module thebe_cfl_tb
       checks++;
       compare("cb_alpha", index, 0, int'(cb_alpha), int'(word(index, 52)));
       compare("cr_alpha", index, 0, int'(cr_alpha), int'(word(index, 53)));
-      for (int e = 0; e < 16; e++) begin
-        compare("cb_pred", index, e, int'(cb_pred[e]), int'(word(index, 54 + e)));
-        compare("cr_pred", index, e, int'(cr_pred[e]), int'(word(index, 70 + e)));
-        compare("cb_residual", index, e, int'(cb_residual[e]), int'(word(index, 86 + e)));
-        compare("cr_residual", index, e, int'(cr_residual[e]), int'(word(index, 102 + e)));
+      if (cycle >= 7'(C_SURVIVOR) || cycle <= 7'(HELD_LAST)) begin
+        held_checks++;
+        for (int e = 0; e < 16; e++) begin
+          compare("cb_pred", index, e, int'(cb_pred[e]), int'(word(index, 54 + e)));
+          compare("cr_pred", index, e, int'(cr_pred[e]), int'(word(index, 70 + e)));
+          compare("cb_residual", index, e, int'(cb_residual[e]), int'(word(index, 86 + e)));
+          compare("cr_residual", index, e, int'(cr_residual[e]), int'(word(index, 102 + e)));
+        end
       end
     end
     if (window == cases && cycle == 7'(C_SURVIVOR)) begin
-      if (cases == 0 || checks != cases * WINDOW || errors != 0) begin
-        $fatal(1, "FAIL K=%0d pixels=%0d: cases %0d, cycles checked %0d, mismatches %0d",
-               ALPHA_COUNT, PIXELS, cases, checks, errors);
+      if (cases == 0 || checks != cases * WINDOW
+          || held_checks != cases * (WINDOW - C_SURVIVOR + HELD_LAST + 1) || errors != 0) begin
+        $fatal(1, "FAIL K=%0d pixels=%0d: cases %0d, cycles checked %0d and %0d, mismatches %0d",
+               ALPHA_COUNT, PIXELS, cases, checks, held_checks, errors);
       end
-      $display("PASS K=%0d pixels=%0d: cases %0d, cycles checked %0d, mismatches 0",
-               ALPHA_COUNT, PIXELS, cases, checks);
+      $display("PASS K=%0d pixels=%0d: cases %0d, cycles checked %0d and %0d, mismatches 0",
+               ALPHA_COUNT, PIXELS, cases, checks, held_checks);
       $finish;
     end
   end
@@ -157,6 +168,7 @@ module thebe_cfl_tb
     int    handle;
 
     checks = 0;
+    held_checks = 0;
     errors = 0;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "FAIL: no +vectors=FILE given");
