@@ -5,12 +5,16 @@
 `timescale 1ns / 1ps
 
 module thebe_pred_tb;
+  import thebe_pkg::*;
 
+  // Residual words of patch p, mode m at P 27 + 5p + m, then the source words
+  // of patch p at P_SOURCE_WRITE + p
   localparam int MAX_WINDOWS     = 4096;
   localparam int WINDOW_VALUES   = 83;
-  localparam int WRITES          = 40;
-  localparam int FIRST_WRITE     = 27;
-  localparam int NEIGHBOURS_FROM = 8;
+  localparam int RESIDUAL_WRITES = 40;
+  localparam int SOURCE_WRITES   = 8;
+  localparam int WRITES          = RESIDUAL_WRITES + SOURCE_WRITES;
+  localparam int FIRST_WRITE     = P_ISSUE_FIRST + 3;
   localparam logic [31:0] MAGIC  = 32'h50524544;
 
   logic                clk = 1'b0;
@@ -66,7 +70,7 @@ module thebe_pred_tb;
 
   // Neighbours carry noise until they are valid, to catch an early read
   function automatic logic [9:0] neighbour(int index, int at_cycle, int offset);
-    if (at_cycle < NEIGHBOURS_FROM || !present(index)) begin
+    if (at_cycle < P_NB_READY || !present(index)) begin
       return 10'($urandom);
     end
     return value(index, offset);
@@ -78,8 +82,8 @@ module thebe_pred_tb;
     int next_window;
     int next_cycle;
     if (running) begin
-      next_window = (cycle == 7'd95) ? window + 1 : window;
-      next_cycle  = (cycle == 7'd95) ? 0 : int'(cycle) + 1;
+      next_window = (cycle == 7'(WINDOW - 1)) ? window + 1 : window;
+      next_cycle  = (cycle == 7'(WINDOW - 1)) ? 0 : int'(cycle) + 1;
       cycle  <= 7'(next_cycle);
       window <= next_window;
       for (int n = 0; n < 9; n++) begin
@@ -102,11 +106,21 @@ module thebe_pred_tb;
   // Checks
   // ==========================================================================
 
+  function automatic int write_offset(int at_cycle);
+    if (at_cycle >= FIRST_WRITE && at_cycle < FIRST_WRITE + RESIDUAL_WRITES) begin
+      return at_cycle - FIRST_WRITE;
+    end
+    if (at_cycle >= P_SOURCE_WRITE && at_cycle < P_SOURCE_WRITE + SOURCE_WRITES) begin
+      return RESIDUAL_WRITES + at_cycle - P_SOURCE_WRITE;
+    end
+    return -1;
+  endfunction
+
   task automatic check_write(int index, int at_cycle);
     int           offset;
     logic [135:0] word;
-    offset = at_cycle - FIRST_WRITE;
-    if (offset < 0 || offset >= WRITES) begin
+    offset = write_offset(at_cycle);
+    if (offset < 0) begin
       $display("ERROR window %0d cycle %0d: write outside the schedule", index, at_cycle);
       errors++;
       return;
@@ -133,11 +147,11 @@ module thebe_pred_tb;
         errors++;
       end else if (resid_write) begin
         check_write(window, int'(cycle));
-      end else if (p_valid && int'(cycle) >= FIRST_WRITE && int'(cycle) < FIRST_WRITE + WRITES) begin
+      end else if (p_valid && write_offset(int'(cycle)) >= 0) begin
         $display("ERROR window %0d cycle %0d: write missing", window, cycle);
         errors++;
       end
-      if (cycle == 7'd95) begin
+      if (cycle == 7'(WINDOW - 1)) begin
         if (window_writes != (p_valid ? WRITES : 0)) begin
           $display("ERROR window %0d: %0d writes", window, window_writes);
           errors++;

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import thebe_model as model
 
 MAGIC = 0x50524544
+SOURCE_MODE = 5
 EXTREMES = [0, 1, 2, 511, 512, 513, 1021, 1022, 1023]
 
 
@@ -73,6 +74,18 @@ def expected_words(window, predictions):
                 halves.append(word)
             address = 64 * window["slot"] + 8 * mode + patch
             words.append((address, halves[0], halves[1]))
+    # Source words after the residuals, in the same layout
+    for patch in range(8):
+        i = patch >> 1
+        j = patch & 1
+        halves = []
+        for row in (2 * i, 2 * i + 1):
+            word = 0
+            for k in range(4):
+                word |= window["source"][8 * row + 4 * j + k] << (16 * k)
+            halves.append(word)
+        address = 64 * window["slot"] + 8 * SOURCE_MODE + patch
+        words.append((address, halves[0], halves[1]))
     return words
 
 
