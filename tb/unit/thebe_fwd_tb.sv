@@ -9,10 +9,10 @@ module thebe_fwd_tb;
   import thebe_pkg::*;
 
   localparam int          MAX_WINDOWS  = 2048;
-  localparam int          RECORD       = 322;
+  localparam int          RECORD       = 226;
   localparam int          TABLE_BASE   = 2;
   localparam int          RECORD_BASE  = 130;
-  localparam logic [63:0] MAGIC        = 64'h4657_4431;
+  localparam logic [63:0] MAGIC        = 64'h4657_4432;
   localparam int          REPORT_LIMIT = 12;
 
   // Record layout, as written by thebe_fwd_vectors.py
@@ -24,17 +24,16 @@ module thebe_fwd_tb;
   localparam int CR_RESIDUAL       = 106;
   localparam int LUMA_RESULT       = 122;
   localparam int LUMA_LEVELS       = 126;
-  localparam int LUMA_DQ           = 190;
-  localparam int CHROMA_RESULT     = 254;
-  localparam int CB_LEVELS         = 258;
-  localparam int CR_LEVELS         = 274;
-  localparam int CB_DQ             = 290;
-  localparam int CR_DQ             = 306;
+  localparam int CHROMA_RESULT     = 190;
+  localparam int CB_LEVELS         = 194;
+  localparam int CR_LEVELS         = 210;
 
-  // Schedule seen at the ports
+  // Schedule seen at the ports. The best set is the luma decision from
+  // R 20 up to the edge that ends R 50, where the next job's mode 0 closes.
   localparam int READ_END        = 80;
   localparam int CHROMA_FEED     = 78;
   localparam int LUMA_VALID      = R_DECISION;
+  localparam int LUMA_LAST       = R_LUMA_CARRY;
   localparam int CHROMA_VALID    = O_DECISION;
 
   logic              clk = 1'b0;
@@ -52,16 +51,13 @@ module thebe_fwd_tb;
   logic [15:0][10:0] cr_residual;
   logic [3:0][6:0]   rate_index;
   logic [3:0][7:0]   rate_entry;
-  logic [2:0]        luma_mode;
-  logic [63:0][15:0] luma_levels;
-  logic [63:0][17:0] luma_dq;
-  logic [31:0]       luma_dist;
-  logic [15:0]       luma_rate;
-  logic [31:0]       luma_cost;
+  logic [2:0]        best_mode;
+  logic [63:0][15:0] best_levels;
+  logic [31:0]       best_dist;
+  logic [15:0]       best_rate;
+  logic [31:0]       best_cost;
   logic [15:0][15:0] cb_levels;
   logic [15:0][15:0] cr_levels;
-  logic [15:0][17:0] cb_dq;
-  logic [15:0][17:0] cr_dq;
   logic [15:0]       cb_rate;
   logic [15:0]       cr_rate;
   logic [31:0]       cb_cost;
@@ -97,16 +93,13 @@ module thebe_fwd_tb;
     .cr_residual     (cr_residual),
     .rate_index      (rate_index),
     .rate_entry      (rate_entry),
-    .luma_mode       (luma_mode),
-    .luma_levels     (luma_levels),
-    .luma_dq         (luma_dq),
-    .luma_dist       (luma_dist),
-    .luma_rate       (luma_rate),
-    .luma_cost       (luma_cost),
+    .best_mode       (best_mode),
+    .best_levels     (best_levels),
+    .best_dist       (best_dist),
+    .best_rate       (best_rate),
+    .best_cost       (best_cost),
     .cb_levels       (cb_levels),
     .cr_levels       (cr_levels),
-    .cb_dq           (cb_dq),
-    .cr_dq           (cr_dq),
     .cb_rate         (cb_rate),
     .cr_rate         (cr_rate),
     .cb_cost         (cb_cost),
@@ -273,15 +266,13 @@ module thebe_fwd_tb;
   task automatic check_luma(int record);
     int failures_before;
     failures_before = failed;
-    compare("luma_mode", record, 0, luma_mode, value(record, LUMA_RESULT));
-    compare("luma_dist", record, 0, luma_dist, value(record, LUMA_RESULT + 1));
-    compare("luma_rate", record, 0, luma_rate, value(record, LUMA_RESULT + 2));
-    compare("luma_cost", record, 0, luma_cost, value(record, LUMA_RESULT + 3));
+    compare("best_mode", record, 0, best_mode, value(record, LUMA_RESULT));
+    compare("best_dist", record, 0, best_dist, value(record, LUMA_RESULT + 1));
+    compare("best_rate", record, 0, best_rate, value(record, LUMA_RESULT + 2));
+    compare("best_cost", record, 0, best_cost, value(record, LUMA_RESULT + 3));
     for (int i = 0; i < 64; i++) begin
-      compare("luma_levels", record, i, signed_value(64'(luma_levels[i]), 16),
+      compare("best_levels", record, i, signed_value(64'(best_levels[i]), 16),
               signed_value(value(record, LUMA_LEVELS + i), 64));
-      compare("luma_dq", record, i, signed_value(64'(luma_dq[i]), 18),
-              signed_value(value(record, LUMA_DQ + i), 64));
     end
     if (failed == failures_before) begin
       passed++;
@@ -300,10 +291,6 @@ module thebe_fwd_tb;
               signed_value(value(record, CB_LEVELS + i), 64));
       compare("cr_levels", record, i, signed_value(64'(cr_levels[i]), 16),
               signed_value(value(record, CR_LEVELS + i), 64));
-      compare("cb_dq", record, i, signed_value(64'(cb_dq[i]), 18),
-              signed_value(value(record, CB_DQ + i), 64));
-      compare("cr_dq", record, i, signed_value(64'(cr_dq[i]), 18),
-              signed_value(value(record, CR_DQ + i), 64));
     end
     if (failed == failures_before) begin
       passed++;
@@ -313,14 +300,12 @@ module thebe_fwd_tb;
   // Every output is checked in every cycle of its hold, which also shows
   // that it is stable from the cycle it becomes valid.
   always @(negedge clk) begin
-    int luma_record;
     int chroma_record;
     if (running) begin
       check_reads();
-      luma_record   = (int'(cycle) >= LUMA_VALID) ? window - 1 : window - 2;
       chroma_record = (int'(cycle) >= CHROMA_VALID) ? window - 1 : window - 2;
-      if (in_run(luma_record)) begin
-        check_luma(luma_record);
+      if (in_run(window - 1) && int'(cycle) >= LUMA_VALID && int'(cycle) <= LUMA_LAST) begin
+        check_luma(window - 1);
       end
       if (in_run(chroma_record)) begin
         check_chroma(chroma_record);

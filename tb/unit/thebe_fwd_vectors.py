@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import thebe_model as model
 
-MAGIC = 0x46574431
+MAGIC = 0x46574432
 RESIDUAL_LOW = -1024
 RESIDUAL_HIGH = 1023
 
@@ -24,13 +24,10 @@ CB_RESIDUAL = 90
 CR_RESIDUAL = 106
 LUMA_RESULT = 122
 LUMA_LEVELS = 126
-LUMA_DQ = 190
-CHROMA_RESULT = 254
-CB_LEVELS = 258
-CR_LEVELS = 274
-CB_DQ = 290
-CR_DQ = 306
-RECORD = 322
+CHROMA_RESULT = 190
+CB_LEVELS = 194
+CR_LEVELS = 210
+RECORD = 226
 
 
 # ============================================================================
@@ -187,13 +184,10 @@ def window_record(chooser, table):
     record[CR_RESIDUAL:CR_RESIDUAL + 16] = flatten(cr)
     record[LUMA_RESULT:LUMA_RESULT + 4] = [winner, best["dist"], best["rate"], best["cost"]]
     record[LUMA_LEVELS:LUMA_LEVELS + 64] = flatten(best["levels"])
-    record[LUMA_DQ:LUMA_DQ + 64] = flatten(best["dq"])
     record[CHROMA_RESULT:CHROMA_RESULT + 4] = [cb_result["rate"], cb_result["cost"],
                                                cr_result["rate"], cr_result["cost"]]
     record[CB_LEVELS:CB_LEVELS + 16] = flatten(cb_result["levels"])
     record[CR_LEVELS:CR_LEVELS + 16] = flatten(cr_result["levels"])
-    record[CB_DQ:CB_DQ + 16] = flatten(cb_result["dq"])
-    record[CR_DQ:CR_DQ + 16] = flatten(cr_result["dq"])
     return record, winner, best["cost"]
 
 
