@@ -587,10 +587,12 @@ unit_rec:
 # must fail on their reset timing checks with one plain flop fewer (the timing
 # before the second was added) and one more after each reset synchronizer,
 # and the APB bench on its late-write rule when the slave never aborts a
-# table write in a core reset.
+# table write in a core reset. The reconstruction bench must fail when the
+# dequantizer's positive clip value is one low.
 UNIT_EARLY_DIR  := $(UNIT_DIR)/bad/early
 UNIT_LATE_DIR   := $(UNIT_DIR)/bad/late
 UNIT_NO_ABORT_DIR := $(UNIT_DIR)/bad/no_abort
+UNIT_CLIP_DIR   := $(UNIT_DIR)/bad/clip
 
 unit_bad:
 	rm -rf $(UNIT_DIR)/bad
@@ -630,6 +632,13 @@ unit_bad:
 	! $(UNIT_RUN) $(UNIT_NO_ABORT_DIR)/apb/sim.log tb/unit/thebe_apb_tb.sv \
 	  $(addprefix $(UNIT_NO_ABORT_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
 	grep -q "took a write whose setup phase ended after rst_n fell" $(UNIT_NO_ABORT_DIR)/apb/sim.log
+	mkdir -p $(UNIT_CLIP_DIR)/rec
+	cp -r rtl $(UNIT_CLIP_DIR)/
+	patch -s -d $(UNIT_CLIP_DIR) -p1 < tests/cases/dequant_positive_clip.patch
+	$(PYTHON) tb/unit/thebe_rec_vectors.py --output $(UNIT_CLIP_DIR)/rec
+	! $(UNIT_RUN) $(UNIT_CLIP_DIR)/rec/sim.log tb/unit/thebe_rec_tb.sv \
+	  $(addprefix $(UNIT_CLIP_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -qE "^ERROR .*: job [0-9]+ (luma|chroma) (bottom|right|sums|recon|edges)" $(UNIT_CLIP_DIR)/rec/sim.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints
