@@ -588,11 +588,13 @@ unit_rec:
 # before the second was added) and one more after each reset synchronizer,
 # and the APB bench on its late-write rule when the slave never aborts a
 # table write in a core reset. The reconstruction bench must fail when the
-# dequantizer's positive clip value is one low.
+# dequantizer's positive clip value is one low, and the macro bench when a
+# line buffer's clock gate takes the inverted clock.
 UNIT_EARLY_DIR  := $(UNIT_DIR)/bad/early
 UNIT_LATE_DIR   := $(UNIT_DIR)/bad/late
 UNIT_NO_ABORT_DIR := $(UNIT_DIR)/bad/no_abort
 UNIT_CLIP_DIR   := $(UNIT_DIR)/bad/clip
+UNIT_GATE_DIR   := $(UNIT_DIR)/bad/gate
 
 unit_bad:
 	rm -rf $(UNIT_DIR)/bad
@@ -639,6 +641,12 @@ unit_bad:
 	! $(UNIT_RUN) $(UNIT_CLIP_DIR)/rec/sim.log tb/unit/thebe_rec_tb.sv \
 	  $(addprefix $(UNIT_CLIP_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
 	grep -qE "^ERROR .*: job [0-9]+ (luma|chroma) (bottom|right|sums|recon|edges)" $(UNIT_CLIP_DIR)/rec/sim.log
+	mkdir -p $(UNIT_GATE_DIR)
+	cp -r rtl $(UNIT_GATE_DIR)/
+	patch -s -d $(UNIT_GATE_DIR) -p1 < tests/cases/line_gate_inverted.patch
+	! $(UNIT_RUN) $(UNIT_GATE_DIR)/ram/sim.log tb/unit/thebe_ram_tb.sv \
+	  $(addprefix $(UNIT_GATE_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -q "line clk rose without a rising edge of clk" $(UNIT_GATE_DIR)/ram/sim.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints

@@ -27,6 +27,7 @@ module thebe_ram_tb;
 
   thebe_line_ram u_line (
     .clk        (clk),
+    .test_mode  (1'b0),
     .stall      (stall),
     .request    (line_request),
     .write      (line_write),
@@ -37,6 +38,7 @@ module thebe_ram_tb;
 
   thebe_sub_ram u_sub (
     .clk        (clk),
+    .test_mode  (1'b0),
     .stall      (stall),
     .request    (sub_request),
     .write      (sub_write),
@@ -47,6 +49,7 @@ module thebe_ram_tb;
 
   thebe_resid_ram u_resid (
     .clk           (clk),
+    .test_mode     (1'b0),
     .stall         (stall),
     .write_request (resid_write),
     .write_address (resid_write_address),
@@ -91,8 +94,12 @@ module thebe_ram_tb;
     resid_read_address  = 7'($urandom_range(7));
   end
 
-  // Model update at the falling edge, ahead of the rising edge it predicts
+  // Model update at the falling edge, ahead of the rising edge it predicts.
+  // Each macro clock must pulse on exactly the edges where its port acts.
+  logic [3:0] clock_open = 4'b0;
+
   always @(negedge clk) begin
+    clock_open = {resid_read, resid_write, sub_request, line_request} & {4{!stall}};
     if (stall) begin
       stalled++;
     end else begin
@@ -122,6 +129,12 @@ module thebe_ram_tb;
   always @(posedge clk) begin
     #0.05;
     reads++;
+    if ({u_resid.u_macro.rclk, u_resid.u_macro.wclk, u_sub.u_macro.clk, u_line.u_macro.clk} !== clock_open) begin
+      errors++;
+      $display("ERROR %t macro clocks %b, expected %b (residual read and write, subsampled, line)", $time,
+               {u_resid.u_macro.rclk, u_resid.u_macro.wclk, u_sub.u_macro.clk, u_line.u_macro.clk},
+               clock_open);
+    end
     if (line_known && line_read_data !== line_expect) begin
       errors++;
       $display("ERROR %t line read %h, expected %h", $time, line_read_data, line_expect);
@@ -135,6 +148,33 @@ module thebe_ram_tb;
       $display("ERROR %t residual read %h, expected %h", $time, resid_read_data, resid_expect);
     end
   end
+
+  // Every rising edge of a macro clock pin must come with a rising edge of
+  // clk. A gate fed the inverted clock moves its macro to the falling edge,
+  // where a zero-delay simulation reads and writes the same data.
+  realtime clk_rise = -1.0;
+  int      macro_edges [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
+  task automatic check_macro_edge(input int pin);
+    string   names [4] = '{"line clk", "subsampled clk", "residual wclk", "residual rclk"};
+    realtime edge_time;
+    edge_time = $realtime;
+    #0.01;
+    macro_edges[pin]++;
+    if (clk_rise != edge_time || clk !== 1'b1) begin
+      errors++;
+      $display("ERROR %t %s rose without a rising edge of clk", edge_time, names[pin]);
+    end
+  endtask
+
+  always @(posedge u_line.u_macro.clk) check_macro_edge(0);
+  always @(posedge u_sub.u_macro.clk) check_macro_edge(1);
+  always @(posedge u_resid.u_macro.wclk) check_macro_edge(2);
+  always @(posedge u_resid.u_macro.rclk) check_macro_edge(3);
 
   initial begin
     // Fill the used words first, so that every read has a known answer
@@ -150,8 +190,10 @@ module thebe_ram_tb;
       u_resid.u_macro.memory[word] = '0;
     end
     repeat (20000) @(posedge clk);
-    $display("cycles %0d, stalled %0d", reads, stalled);
-    if (errors == 0 && stalled > 3000) begin
+    $display("cycles %0d, stalled %0d, macro clock edges %0d %0d %0d %0d", reads, stalled,
+             macro_edges[0], macro_edges[1], macro_edges[2], macro_edges[3]);
+    if (errors == 0 && stalled > 3000 && macro_edges[0] > 3000 && macro_edges[1] > 3000
+        && macro_edges[2] > 3000 && macro_edges[3] > 3000) begin
       $display("1 passed, 0 failed");
     end else begin
       $display("0 passed, 1 failed (%0d errors)", errors);
