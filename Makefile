@@ -588,8 +588,8 @@ unit_rec:
 # before the second was added) and one more after each reset synchronizer,
 # and the APB bench on its late-write rule when the slave never aborts a
 # table write in a core reset. The reconstruction bench must fail when the
-# dequantizer's positive clip value is one low, and the macro bench when a
-# line buffer's clock gate takes the inverted clock.
+# dequantizer's positive clip value is one low, and the macro and edge
+# benches when the line buffers' clock gates take the inverted clock.
 UNIT_EARLY_DIR  := $(UNIT_DIR)/bad/early
 UNIT_LATE_DIR   := $(UNIT_DIR)/bad/late
 UNIT_NO_ABORT_DIR := $(UNIT_DIR)/bad/no_abort
@@ -647,6 +647,9 @@ unit_bad:
 	! $(UNIT_RUN) $(UNIT_GATE_DIR)/ram/sim.log tb/unit/thebe_ram_tb.sv \
 	  $(addprefix $(UNIT_GATE_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
 	grep -q "line clk rose without a rising edge of clk" $(UNIT_GATE_DIR)/ram/sim.log
+	! $(UNIT_RUN) $(UNIT_GATE_DIR)/edge/sim.log tb/unit/thebe_edge_tb.sv \
+	  $(addprefix $(UNIT_GATE_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -qE "u_line_(y0|y1|cb|cr) clock rose without a rising edge of clk" $(UNIT_GATE_DIR)/edge/sim.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints

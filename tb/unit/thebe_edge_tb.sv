@@ -115,6 +115,7 @@ module thebe_edge_tb;
   thebe_edge u_edge (
     .clk            (gated_clk),
     .clk_free       (clk),
+    .test_mode      (1'b0),
     .rst            (rst),
     .stall          (stall),
     .cycle          (cycle),
@@ -727,6 +728,31 @@ module thebe_edge_tb;
     end
   end
 
+  // Every macro clock edge falls on a rising edge of clk. The macros would
+  // read and write the same data on the falling edge, so only this shows a
+  // gate fed the inverted clock.
+  realtime clk_rise = -1.0;
+  int      macro_edges [5] = '{0, 0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
+  task automatic check_macro_edge(input int macro);
+    string   names [5] = '{"u_line_y0", "u_line_y1", "u_line_cb", "u_line_cr", "u_sub"};
+    realtime edge_time;
+    edge_time = $realtime;
+    #0.01;
+    macro_edges[macro]++;
+    if (clk_rise != edge_time || clk !== 1'b1) fail($sformatf("%s clock rose without a rising edge of clk", names[macro]));
+  endtask
+
+  always @(posedge u_edge.u_line_y0.u_macro.clk) check_macro_edge(0);
+  always @(posedge u_edge.u_line_y1.u_macro.clk) check_macro_edge(1);
+  always @(posedge u_edge.u_line_cb.u_macro.clk) check_macro_edge(2);
+  always @(posedge u_edge.u_line_cr.u_macro.clk) check_macro_edge(3);
+  always @(posedge u_edge.u_sub.u_macro.clk) check_macro_edge(4);
+
   // ==========================================================================
   // Scenarios
   // ==========================================================================
@@ -843,7 +869,12 @@ module thebe_edge_tb;
     $display("clauses: %0d jobs in %0d windows, %0d bubbles", job_count, last_admit_window - first_admit_window + 1, bubbles);
 
     $display("%0d beats taken, %0d output checks, %0d stalled cycles", beats_taken, checks, stalled_cycles);
+    $display("macro clock edges %0d %0d %0d %0d %0d", macro_edges[0], macro_edges[1], macro_edges[2],
+             macro_edges[3], macro_edges[4]);
     if (checks == 0) fail("no output was checked");
+    foreach (macro_edges[macro]) begin
+      if (macro_edges[macro] == 0) fail("a macro clock never rose");
+    end
     if (errors == 0) begin
       $display("PASS thebe_edge_tb");
     end else begin
