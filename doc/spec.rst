@@ -672,7 +672,7 @@ u_fwd       chroma decision              O 28         per plane 16 levels, D,
 u_cfl       survivors                    C 78         per plane alpha, 16 pred,
                                                       16 residuals; pred and
                                                       residuals held to O 61
-u_rec       luma edge data               R 58         bottom row, right column,
+u_rec       luma edge data               R 56         bottom row, right column,
                                                       16 sums
 u_rec       chroma edge data             O 42         bottom rows, right columns
 u_rec       luma result data             C 51         winner's mode, D, R, J
