@@ -122,8 +122,8 @@ reason = "four-phase table handshake and the busy status bit, each through a two
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.table_write_data", "u_apb.table_address", "u_apb.table_write"]
-to     = ["u_rate.words", "u_rate.table_read_data"]
-reason = "held in APB registers while the request is up; the core writes or reads the table only on the rise of the synchronized request"
+to     = ["u_rate.words", "u_rate.word_write", "u_rate.table_read_data"]
+reason = "held in APB registers while the request is up; the core takes the word select, and reads the table, only on the rise of the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
