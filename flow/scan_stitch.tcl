@@ -53,42 +53,115 @@ foreach inst [$block getInsts] {
   if {$domain ni {clk pclk}} {
     utl::error FLW 902 "Scan flop [$inst getName] is clocked from '$domain'."
   }
-  lappend flops [list $inst $x $y $domain]
+  lappend flops [list $inst $x $y $domain [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # ----------------------------------------------------------------------------
-# Chains by location
+# Chains by location and clock net
 # ----------------------------------------------------------------------------
 
-# Flops are cut by height into equal bands, one chain each, and every band
-# is walked in strips of about two rows, east and back west, so each chain
-# starts and ends near the scan pins on the west edge.
+# Nearest flop not yet taken, from the grid of all flops or of one clock net
+# (prefix), within a limit in dbu
+proc nearest_flop {prefix x y limit} {
+  upvar #0 scan_cells cells
+  set size $::scan_cell_size
+  set cx [expr {$x / $size}]
+  set cy [expr {$y / $size}]
+  set best ""
+  set best_distance $limit
+  for {set ring 0} {$ring <= $::scan_rings && ($ring - 1) * $size <= $best_distance} {incr ring} {
+    for {set i [expr {$cx - $ring}]} {$i <= $cx + $ring} {incr i} {
+      if {abs($i - $cx) == $ring} {
+        set rows {}
+        for {set j [expr {$cy - $ring}]} {$j <= $cy + $ring} {incr j} {
+          lappend rows $j
+        }
+      } else {
+        set rows [list [expr {$cy - $ring}] [expr {$cy + $ring}]]
+      }
+      foreach j $rows {
+        if {![info exists cells($prefix$i,$j)]} {
+          continue
+        }
+        foreach flop $cells($prefix$i,$j) {
+          set distance [expr {abs($::scan_x($flop) - $x) + abs($::scan_y($flop) - $y)}]
+          if {$distance < $best_distance || ($best eq "" && $distance == $best_distance)} {
+            set best $flop
+            set best_distance $distance
+          }
+        }
+      }
+    }
+  }
+  list $best $best_distance
+}
+
+proc take_flop {flop} {
+  upvar #0 scan_cells cells
+  set size $::scan_cell_size
+  set key [expr {$::scan_x($flop) / $size}],[expr {$::scan_y($flop) / $size}]
+  foreach prefix [list {} $::scan_net($flop),] {
+    set at [lsearch -exact $cells($prefix$key) $flop]
+    set cells($prefix$key) [lreplace $cells($prefix$key) $at $at]
+    if {![llength $cells($prefix$key)]} {
+      unset cells($prefix$key)
+    }
+  }
+}
+
+# Flops are cut by height into equal bands, one chain each. Each band is
+# walked from its west-most flop, always to the nearest flop not yet taken,
+# but a flop on the same clock net as the last one goes first unless it lies
+# more than 10 um further. Neighbours behind different clock gates see the
+# skew between the gates, and when chains followed location alone their
+# shift paths took about 9,600 hold buffers.
+global scan_cells scan_x scan_y scan_net scan_cell_size scan_rings
+set scan_cell_size [expr {3 * $dbu}]
+set gate_penalty [expr {10 * $dbu}]
+set die [$block getDieArea]
+set scan_rings [expr {max([$die dx], [$die dy]) / $scan_cell_size + 1}]
+
 set flops [lsort -integer -index 2 $flops]
 set total [llength $flops]
-set strip_height [expr {round(0.54 * $dbu)}]
 set order {}
+set net_changes 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {($total * $chain) / $chains}]
   set last [expr {($total * ($chain + 1)) / $chains - 1}]
-  set band [lrange $flops $first $last]
-  set band_ly [lindex $band 0 2]
-  set band_uy [lindex $band end 2]
-  set strips [expr {max(2, 2 * round(($band_uy - $band_ly) / (2.0 * $strip_height)))}]
-  set strip_of {}
+  set band [lsort -integer -index 1 [lrange $flops $first $last]]
+
+  array unset scan_cells
+  array unset scan_x
+  array unset scan_y
+  array unset scan_net
+  set index 0
   foreach flop $band {
-    set strip [expr {min($strips - 1, int(($strips * ([lindex $flop 2] - $band_ly)) / max(1, $band_uy - $band_ly + 1)))}]
-    dict lappend strip_of $strip $flop
+    lassign $flop inst x y domain net
+    set scan_x($index) $x
+    set scan_y($index) $y
+    set scan_net($index) $net
+    set key [expr {$x / $scan_cell_size}],[expr {$y / $scan_cell_size}]
+    lappend scan_cells($key) $index
+    lappend scan_cells($scan_net($index),$key) $index
+    incr index
   }
-  set walk {}
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    if {![dict exists $strip_of $strip]} {
-      continue
-    }
-    if {$strip % 2 == 0} {
-      lappend walk {*}[lsort -integer -index 1 [dict get $strip_of $strip]]
+
+  set current 0
+  take_flop $current
+  set walk [list [lindex $band $current]]
+  for {set step 1} {$step < [llength $band]} {incr step} {
+    lassign [nearest_flop {} $scan_x($current) $scan_y($current) inf] any any_distance
+    lassign [nearest_flop $scan_net($current), $scan_x($current) $scan_y($current) \
+      [expr {$any_distance + $gate_penalty}]] same same_distance
+    if {$same ne ""} {
+      set next $same
     } else {
-      lappend walk {*}[lsort -integer -decreasing -index 1 [dict get $strip_of $strip]]
+      set next $any
+      incr net_changes
     }
+    take_flop $next
+    lappend walk [lindex $band $next]
+    set current $next
   }
 
   # APB flops lead their chain, so a chain changes clock at most once.
@@ -96,6 +169,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set core [lsearch -all -inline -index 3 $walk clk]
   lappend order [concat $apb $core]
 }
+puts "Scan order: $net_changes links between flops on different clock nets"
 
 # ----------------------------------------------------------------------------
 # Stitching
