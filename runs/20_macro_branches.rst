@@ -40,20 +40,20 @@ The branches of the final layout, on the sign-off extraction, are listed in
 the following table, in ps. The registers' mean is 467.7 ps at SS and
 254.8 ps at FF.
 
-=============== ====== ============ ========== ============ ==========
-Macro pin       Delay  SS midpoint  SS offset  FF midpoint  FF offset
+=============== ======= ============ ========== ============ ==========
+Macro pin       Delay   SS midpoint  SS offset  FF midpoint  FF offset
                 buffers
-=============== ====== ============ ========== ============ ==========
-u_line_y0 clk   1      464.1        -3.6       256.9        +2.1
-u_line_y1 clk   4      473.5        +5.8       256.6        +1.8
-u_line_cb clk   3      455.5        -12.2      248.2        -6.6
-u_line_cr clk   0      452.1        -15.6      253.6        -1.2
-u_sub clk       2      465.7        -2.0       256.2        +1.4
-u_resid_a wclk  1      452.0        -15.7      249.6        -5.2
-u_resid_a rclk  2      480.3        +12.6      267.1        +12.4
-u_resid_b wclk  2      477.3        +9.6       264.3        +9.5
-u_resid_b rclk  2      471.4        +3.7       260.0        +5.2
-=============== ====== ============ ========== ============ ==========
+=============== ======= ============ ========== ============ ==========
+u_line_y0 clk   1       464.1        -3.6       256.9        +2.1
+u_line_y1 clk   4       473.5        +5.8       256.6        +1.8
+u_line_cb clk   3       455.5        -12.2      248.2        -6.6
+u_line_cr clk   0       452.1        -15.6      253.6        -1.2
+u_sub clk       2       465.7        -2.0       256.2        +1.4
+u_resid_a wclk  1       452.0        -15.7      249.6        -5.2
+u_resid_a rclk  2       480.3        +12.6      267.1        +12.4
+u_resid_b wclk  2       477.3        +9.6       264.3        +9.5
+u_resid_b rclk  2       471.4        +3.7       260.0        +5.2
+=============== ======= ============ ========== ============ ==========
 
 The pins span 28.3 ps at SS, against 41.1 ps in release 1.1 and 73.7 ps in
 1.0, with at most 33 ps of slew against the macros' 227 ps. On the flow's
