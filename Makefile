@@ -17,7 +17,7 @@ SIGNOFF     ?= signoff/$(DESIGN).toml
 
 RTL         := rtl/thebe_pkg.sv $(filter-out rtl/thebe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOORPLAN_FILES := flow/config.mk flow/pin_order.txt flow/outline.tcl flow/pins.tcl \
-                   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+                   flow/scan_swap.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
 PLACE_FILES     := flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/cells.tcl \
                    flow/placed_views.tcl flow/rc.tcl
 

@@ -49,6 +49,7 @@ export MACRO_PLACE_HALO    = 3 3
 export MACRO_ROWS_HALO_X   = 3
 export MACRO_ROWS_HALO_Y   = 3
 export MACRO_CHANNEL       = 12
+export POST_MACRO_PLACE_TCL = flow/channels.tcl
 
 export PDN_TCL             = flow/pdn.tcl
 
@@ -63,7 +64,13 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY       = 0.62
+# The transposes and the wide selects of the reconstruction and the rate
+# table need more tracks than their cell area suggests. Cells are spread to
+# 56% at most, and the placer makes room around cells where its routing
+# estimate passes 90% of the tracks, since the clock tree and the repairs add
+# their wires after it has looked.
+export PLACE_DENSITY       = 0.56
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS         = 8
 export PRE_RESIZE_TCL      = flow/scan_enable.tcl

@@ -43,10 +43,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The macros bring their supplies up on M4 and get M5, M6 and M7 straps of
-# their own. The register files draw about 8 mW each through a footprint
-# 8.4 um wide, so their M5 and M6 straps are at 1.08 um; the SRAMs draw about
-# 5 mW over twice the width, and theirs at 2.16 um leave tracks for the
-# routes across the macro row. The macro grids carry no M8, so the mesh's M8
+# their own, at 2.16 um. Over a macro M6 is the only free layer that runs
+# east to west, and straps at 1.08 um left a register file one to three
+# tracks a gcell, where the read data of both register files cross to the
+# forward path. With each port behind its own clock gate a register file
+# draws 2.4 mW from its view (3.9 mW with the estimate), less than an SRAM,
+# so it takes the SRAMs' pitch. The macro grids carry no M8, so the mesh's M8
 # straps run on across the macro row and feed each macro sideways from the
 # nearest bumps. With M8 straps of their own, which cut the mesh's M8 over
 # every macro and its halo, a register file's current came up M9 from the
@@ -54,8 +56,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # keeps the grid clear of the macros' signal pins.
 define_pdn_grid -name register_files -macro -cells {fakeregfile.*} -halo 3.0 -voltage_domains CORE
 
-add_pdn_stripe -grid register_files -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 1.000
-add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 1.000
+add_pdn_stripe -grid register_files -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.000
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.000
 add_pdn_stripe -grid register_files -layer M7 -width 0.544               -pitch 2.70 -offset 1.000
 
 add_pdn_connect -grid register_files -layers {M4 M5}
