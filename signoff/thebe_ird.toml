@@ -222,35 +222,21 @@ sources.VSS = [
   ["M9", 198.560, 47.360], ["M9", 198.560, 52.760], ["M9", 203.960, 47.360],
   ["M9", 203.960, 52.760], ["M9", 247.160, 47.360], ["M9", 247.160, 52.760],
   ["M9", 252.560, 47.360], ["M9", 252.560, 52.760], ["M9", 257.960, 47.360],
-  ["M9", 257.960, 52.760], ["M9", 295.760, 47.360], ["M9", 295.760, 52.760],
-  ["M9", 301.160, 47.360], ["M9", 301.160, 52.760], ["M9", 47.360, 95.960],
-  ["M9", 47.360, 101.360], ["M9", 47.360, 106.760], ["M9", 52.760, 95.960],
-  ["M9", 52.760, 101.360], ["M9", 52.760, 106.760], ["M9", 95.960, 95.960],
-  ["M9", 95.960, 101.360], ["M9", 95.960, 106.760], ["M9", 101.360, 95.960],
-  ["M9", 101.360, 101.360], ["M9", 101.360, 106.760], ["M9", 106.760, 95.960],
-  ["M9", 106.760, 101.360], ["M9", 106.760, 106.760], ["M9", 144.560, 95.960],
-  ["M9", 144.560, 101.360], ["M9", 144.560, 106.760], ["M9", 149.960, 95.960],
-  ["M9", 149.960, 101.360], ["M9", 149.960, 106.760], ["M9", 155.360, 95.960],
-  ["M9", 155.360, 101.360], ["M9", 155.360, 106.760], ["M9", 193.160, 95.960],
-  ["M9", 193.160, 101.360], ["M9", 193.160, 106.760], ["M9", 198.560, 95.960],
-  ["M9", 198.560, 101.360], ["M9", 198.560, 106.760], ["M9", 203.960, 95.960],
-  ["M9", 203.960, 101.360], ["M9", 203.960, 106.760], ["M9", 247.160, 95.960],
-  ["M9", 247.160, 101.360], ["M9", 247.160, 106.760], ["M9", 252.560, 95.960],
-  ["M9", 252.560, 101.360], ["M9", 252.560, 106.760], ["M9", 257.960, 95.960],
-  ["M9", 257.960, 101.360], ["M9", 257.960, 106.760], ["M9", 295.760, 95.960],
-  ["M9", 295.760, 101.360], ["M9", 295.760, 106.760], ["M9", 301.160, 95.960],
-  ["M9", 301.160, 101.360], ["M9", 301.160, 106.760], ["M9", 47.360, 144.560],
-  ["M9", 47.360, 149.960], ["M9", 52.760, 144.560], ["M9", 52.760, 149.960],
-  ["M9", 95.960, 144.560], ["M9", 95.960, 149.960], ["M9", 101.360, 144.560],
-  ["M9", 101.360, 149.960], ["M9", 106.760, 144.560], ["M9", 106.760, 149.960],
-  ["M9", 144.560, 144.560], ["M9", 144.560, 149.960], ["M9", 149.960, 144.560],
-  ["M9", 149.960, 149.960], ["M9", 155.360, 144.560], ["M9", 155.360, 149.960],
-  ["M9", 193.160, 144.560], ["M9", 193.160, 149.960], ["M9", 198.560, 144.560],
-  ["M9", 198.560, 149.960], ["M9", 203.960, 144.560], ["M9", 203.960, 149.960],
-  ["M9", 247.160, 144.560], ["M9", 247.160, 149.960], ["M9", 252.560, 144.560],
-  ["M9", 252.560, 149.960], ["M9", 257.960, 144.560], ["M9", 257.960, 149.960],
-  ["M9", 295.760, 144.560], ["M9", 295.760, 149.960], ["M9", 301.160, 144.560],
-  ["M9", 301.160, 149.960],
+  ["M9", 257.960, 52.760], ["M9", 47.360, 95.960], ["M9", 47.360, 101.360],
+  ["M9", 47.360, 106.760], ["M9", 52.760, 95.960], ["M9", 52.760, 101.360],
+  ["M9", 52.760, 106.760], ["M9", 95.960, 95.960], ["M9", 95.960, 101.360],
+  ["M9", 95.960, 106.760], ["M9", 101.360, 95.960], ["M9", 101.360, 101.360],
+  ["M9", 101.360, 106.760], ["M9", 106.760, 95.960], ["M9", 106.760, 101.360],
+  ["M9", 106.760, 106.760], ["M9", 144.560, 95.960], ["M9", 144.560, 101.360],
+  ["M9", 144.560, 106.760], ["M9", 149.960, 95.960], ["M9", 149.960, 101.360],
+  ["M9", 149.960, 106.760], ["M9", 155.360, 95.960], ["M9", 155.360, 101.360],
+  ["M9", 155.360, 106.760], ["M9", 193.160, 95.960], ["M9", 193.160, 101.360],
+  ["M9", 193.160, 106.760], ["M9", 198.560, 95.960], ["M9", 198.560, 101.360],
+  ["M9", 198.560, 106.760], ["M9", 203.960, 95.960], ["M9", 203.960, 101.360],
+  ["M9", 203.960, 106.760], ["M9", 247.160, 95.960], ["M9", 247.160, 101.360],
+  ["M9", 247.160, 106.760], ["M9", 252.560, 95.960], ["M9", 252.560, 101.360],
+  ["M9", 252.560, 106.760], ["M9", 257.960, 95.960], ["M9", 257.960, 101.360],
+  ["M9", 257.960, 106.760],
 ]
 
 # ----------------------------------------------------------------------------
