@@ -48,6 +48,16 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
 16   382d838  Unit benches     -          -         -         -        -     -          9 of 11 unit benches pass on both
                                                                                         RTLs; ctrl and apb expect the old
                                                                                         reset timing
+17   ec2844e  Synthesis        -          -         -         -        -     16,880     Storage of 2.0: 25,426 flops, die
+                                                                                        42,356 um2 by the outline rule
+18   c1b44e8  Unit benches     -          -         -         -        -     -          ctrl and apb benches at the reset
+                                                                                        timing; late table write found
+19   eac5177  Unit benches     -          -         -         -        -     -          All eleven on the 2.0 interfaces;
+                                                                                        dequantizer clip covered
+20   637adcc  GDS, sign-off    +26.3      0         +7.4      -        -     -          Macro branches from the RTL; scan
+              in part                                                                   order saves 4,400 hold buffers
+21   235b953  GDS, sign-off    +19.9      0         +9.9      0        0     18,443     2.0: 28 passed, gatesim open; die
+                                                                                        42,364 um2, 54.4 mW
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -64,4 +74,7 @@ its own nets, so global routing was not rerun as a whole), and run 13 the
 sign-off figures of release 1.1, whose 1.0 figures equal run 10's. Run 14
 repeats run 13's figures from a clean checkout; its slack, overflow and DRC
 are equal on 1.0 and 1.1, and its area is that of 1.1 (1.0: 22,463). Run
-15 gives run 13's figures of 1.1 again, as sign-off's release run.
+15 gives run 13's figures of 1.1 again, as sign-off's release run. Run 17
+gives the flat synthesis's cells with flops costed as SDFH. Run 20 built the RTL of 1.1 with
+the flow of its commit and gives sign-off's figures of slack, clocks and
+electrical only. Run 21 gives sign-off's figures, as run 10.
