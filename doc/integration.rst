@@ -22,7 +22,9 @@ figures are those of run 10, which rebuilt the layout and the views of
 commit f64bd27 (RTL frozen at commit 21bab62) from a clean checkout with
 ``make signoff``. Release 1.1 gates the macros' clocks to save power, as an
 ECO on the routed layout of 1.0; section 11 gives what changes for the
-chip.
+chip. Release 2.0 keeps the function of 1.1 in a smaller die, and section
+12 gives what changes for the chip. Sections 2 to 10 keep the figures of
+1.0 where section 12 gives none of its own.
 
 2 Outline and pins
 ==================
@@ -487,7 +489,7 @@ budgets of section 6 are otherwise those of 1.0.
 11.3 Views
 ----------
 
-``make eco`` builds the layout of 1.1 and ``make eco_views`` its views
+At commit 5eadfb9, ``make eco`` builds the layout of 1.1 and ``make eco_views`` its views
 into ``build/views_eco1/``, with the same files and generators as section
 9. The LEF and Liberty views of 1.1 are committed under ``views/1.1/``,
 beside those of 1.0, and the 1.1 sign-off configuration
@@ -505,3 +507,72 @@ slacks of 1.0 within 7.2 ps at FF, the hold input's setup slack being the
 one that moved (245.9 ps against 253.1 ps), and the stream inputs' hold at
 FF is +9.2 ps, as in 1.0. The open items of section 10 stand for 1.1, with
 its IR drop at 0.89% (run 13).
+
+12 Release 2.0
+==============
+
+12.1 Changes
+------------
+
+Release 2.0 has the function of 1.1, bit for bit, with less storage
+(lane specification, section 2.4), and is built from its RTL with the macro
+clock gates in it. The figures below are those of run 21, which is not yet
+signed off (section 12.4). The changes that the chip sees are listed in the
+following table.
+
+=================== ============================== ==============================
+Item                Release 1.1                    Release 2.0
+=================== ============================== ==============================
+Die                 307.80 x 156.06 um, 48,035 um2 288.954 x 146.610 um, 42,364
+                                                   um2
+Core                303.48 x 151.74 um             284.634 x 142.290 um
+Stream pins, south  x 10.0 to 297.8 um             x 10.0 to 278.9 um
+Control and scan,   y 5.0 to 75.0 um               y 5.0 to 70.3 um
+west
+clk, west           y 78.0 um                      y 73.3 um
+APB, west           y 81.0 to 151.1 um             y 76.3 to 141.6 um
+Macro row           west end at x 65.5 um          west end at x 56.05 um
+First result beat   cycle 48 of window n + 4       cycle 40 of window n + 4
+rst_n low           at least two clk cycles        at least four pclk periods
+                                                   (20 ns)
+Power, workload at  63.0 mW                        54.4 mW
+TT
+Static IR drop      0.89%                          1.75% (VSS), 1.21% (VDD)
+=================== ============================== ==============================
+
+The pin order, pin layers, sides and shapes, the supply pins and the
+routing layers are those of 1.0, and the pin-order file is unchanged. The
+positions of section 2 scale with the die, so a top built for 1.1 needs the
+new abstract. The earlier first beat shortens the lane's latency by eight
+cycles and changes nothing else at the streams: results leave in order, one
+beat a cycle while the stall is low. The longer minimum reset keeps a table
+write that the APB slave takes just after rst_n falls from taking effect
+after a short reset, which the interface specification forbids (design
+review R36); it holds for 1.0 and 1.1 too. After scan shift the lane needs
+a core reset and the rate table written again (interface specification,
+section 1).
+
+12.2 Views
+----------
+
+``make views`` builds the views of 2.0 into ``build/views/`` with the
+files and generators of section 9. Its LEF and Liberty views are committed
+at the top of ``views/``, those of 1.0 under ``views/1.0/`` and those of
+1.1 under ``views/1.1/``.
+
+12.3 Clocks and timing
+----------------------
+
+The nine macro clock pins hang on branches that the flow builds from the
+RTL's gates (lane specification, section 10.2). At SS they lie from -4.3
+to +9.2 ps of the registers' mean of 454.2 ps, and the stream registers
+within 18.5 ps of it. Setup slack is +19.9 ps at SS and hold slack +9.9 ps
+at FF (run 21).
+
+12.4 Open
+---------
+
+The sign-off of run 21 failed one check: gate-level runs of the
+synthesized netlist from one random start state (run record 21,
+signoff/pending). The release bars have not been run on 2.0.
+

@@ -253,6 +253,12 @@ The changes, marked by letter in the table, are the following.
   behind each gate by area per register, in place of ICGx1 on banks of six.
   On the release 1.1 RTL this put ICGx5 on banks of 10 to 32 registers and
   took 524 um2 off the cells.
+* (E) The rate table's words are written from a word select that is
+  registered in clk on the synchronized request, one clk cycle before the
+  write, and the acknowledge rises with the write. The write enables no
+  longer depend on the APB-held address, which crosses under an exception,
+  so synthesis puts each word behind a clock gate in place of 1,024 load
+  multiplexers.
 * (G) The CfL survivors shift one pixel a cycle straight into the held
   registers at C 62 to 77. The forward path reads the held residuals from
   C 84 to O 2 and u_rec the held predictions until the chroma reconstruction
@@ -271,7 +277,10 @@ high, that is when the cells come to at most 17,356 um2, which leaves about
 250 um2. The header fields were checked as a reserve and give nothing, since
 every field has a reader at or after each stage that holds it. The synthesis
 of the 2.0 RTL decides, and the run record lists flops and area by unit
-before and after each change.
+before and after each change. After changes A, B, C, G and M, and the rate
+table's words put behind clock gates of their own (change E, 152 um2), it
+counted 25,426 flops and 16,880 um2 of cells, so the die is 42,364 um2
+(run records 17 and 21).
 
 3 Job order and scoreboard
 ==========================
@@ -764,7 +773,10 @@ holds the pins. In release 1.0 they came to 24,867 um2, so the core was
 and taps, scan stitching, the clock tree and repair brought the final
 utilization to 60%. Release 2.0 must keep the die at or under 43,200 um2,
 which holds while the cells and macros come to at most 22,283 um2 (a core of
-287.28 x 143.64 um, a die of 291.60 x 147.96 um, section 2.4).
+287.28 x 143.64 um, a die of 291.60 x 147.96 um, section 2.4). Its cells
+and macros come to 21,807 um2, so the core is 284.634 x 142.290 um inside a
+die of 288.954 x 146.610 um (42,364 um2), and the final utilization is
+58.1% (run 21).
 
 8.2 Macros and pins
 -------------------
