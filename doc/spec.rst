@@ -808,6 +808,11 @@ pins are on the south edge in the controller's order (interface
 specification, section 2), and APB, hold, clocks, resets and scan on the
 west edge, with clk at its middle.
 
+The channel between the two register files carries their pin wiring. A soft
+placement blockage keeps the global placer out of it, because a register
+file is only 8.4 um wide and logic placed on both sides of it would route
+across it on M6 alone.
+
 8.3 Power grid
 --------------
 
@@ -825,10 +830,8 @@ the following table.
 Layer  Width     Pitch     Direction    Joins
 ====== ========= ========= ============ ====================================
 M1, M2 0.018 um  row       east-west    cell rails, to M5
-M5     0.120 um  5.4 um    north-south  M2 and M6; 1.08 um over register
-                                        files, 2.16 um over SRAMs
-M6     0.288 um  5.4 um    east-west    M5 and M7; 1.08 um over register
-                                        files, 2.16 um over SRAMs
+M5     0.120 um  5.4 um    north-south  M2 and M6; 2.16 um over macros
+M6     0.288 um  5.4 um    east-west    M5 and M7; 2.16 um over macros
 M7     0.544 um  5.4 um    north-south  M6 and M8; 2.7 um over macros
 M8     1.600 um  5.4 um    east-west    M7 and M9
 M9     1.600 um  5.4 um    north-south  the bumps

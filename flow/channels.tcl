@@ -29,8 +29,8 @@ lassign $register_files west east
 # A register file is 8.4 um wide, so the global placer took the channels on
 # both sides of the east one for one neighbourhood, and its nets crossed the
 # macro on M6 alone. The blockage keeps the global placer out of the channel
-# between the two register files, which then carries their pin wiring. Buffers
-# that the repairs add may still go there.
+# between the two register files, which then carries their pin wiring. Cells
+# that later steps add or legalize may still go there.
 set x0 [[$west getBBox] xMax]
 set x1 [[$east getBBox] xMin]
 set y0 [expr {max([[$west getBBox] yMin], [[$east getBBox] yMin])}]

@@ -64,8 +64,8 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-# The transposes and the wide selects of the reconstruction and the rate
-# table need more tracks than their cell area suggests. Cells are spread to
+# The reconstruction's transpose buffer and the rate table's read selects
+# need more tracks than their cell area suggests. Cells are spread to
 # 56% at most, and the placer makes room around cells where its routing
 # estimate passes 90% of the tracks, since the clock tree and the repairs add
 # their wires after it has looked.

@@ -44,11 +44,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros bring their supplies up on M4 and get M5, M6 and M7 straps of
 # their own, at 2.16 um. Over a macro M6 is the only free layer that runs
-# east to west, and straps at 1.08 um left a register file one to three
-# tracks a gcell, where the read data of both register files cross to the
-# forward path. With each port behind its own clock gate a register file
-# draws 2.4 mW from its view (3.9 mW with the estimate), less than an SRAM,
-# so it takes the SRAMs' pitch. The macro grids carry no M8, so the mesh's M8
+# east to west, and register-file straps at 1.08 um left one to three tracks
+# a gcell where the read data of both register files cross to the forward
+# path. Once each port had its own clock gate, a register file drew 2.7 mW
+# from its view and 4.2 mW with the estimate, against 7.65 mW before, so it
+# takes the SRAMs' pitch. The macro grids carry no M8, so the mesh's M8
 # straps run on across the macro row and feed each macro sideways from the
 # nearest bumps. With M8 straps of their own, which cut the mesh's M8 over
 # every macro and its halo, a register file's current came up M9 from the
