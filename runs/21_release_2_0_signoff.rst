@@ -28,17 +28,28 @@ east-west layer over a macro, between straps at a 1.08 um pitch. Three
 changes, each at its cause, went into commit c8bf45e:
 
 * the register files' M5 and M6 straps at 2.16 um, as the SRAMs', since each
-  register-file port is clocked through its own gate and a register file now
-  draws less than an SRAM,
+  register-file port is clocked through its own gate, which cut a register
+  file's draw in the IR analysis from 7.65 mW to about 4.2 mW (2.74 mW from
+  its view and the specification's 1.5 mW); the straps at 1.08 um had left
+  one to three tracks a gcell on M6 over u_resid_b,
 * a soft placement blockage over the channel between the two register files,
   which keeps the global placer out and leaves it to their pin wiring, and
 * a placement density of 0.56 in place of 0.62, with the placer's routing
   estimate held under 90% of the tracks (``-routability_target_rc_metric
   0.9``).
 
-Global routing then ended with no overflowed edge (final congestion report:
-0 on every layer; the tightest area at 95% of what detailed routing can
-fill), and detailed routing left no violation. The routed repair ended at
+Global routing then ended with no overflowed edge: the rip-up rounds went
+from 4,784 tracks over after the first routes to 133, 23, 1 and 0, the
+router's final congestion table is 0 on every layer (the tightest area at
+95% of what detailed routing can fill), and no overflow message follows the
+repairs' incremental routes. The congestion report files are written only
+while edges are over, so those in the build folder were left from the
+earlier build and were not read. Detailed routing left no violation. The
+zero is not robust. Trial builds of the same settings before the scan order
+of run 20 ended at 2 to 4 edges with three placer seeds. On this commit a
+build with placer seed 3 also ended at 0, and one with seed 2 stopped at
+the clock tree because a macro branch landed 21.0 ps from the mean, outside
+the hook's 15 ps. The routed repair ended at
 +9.4 ps setup and +9.9 ps hold in the flow's own figures. The static drop
 rose from 1.08% to 1.75% on VSS with the sparser register-file straps, well
 inside the 3%.
