@@ -843,16 +843,20 @@ taken as a 16 um pad, which feeds its rail at every crossing of that
 rail's M8 and M9 straps under it. The static drop must stay within 3% a
 rail.
 
-Each register file draws 7.65 mW in the analysis: 6.15 mW from its Liberty
+In release 1.0 each register file drew 7.65 mW in the analysis: 6.15 mW from its Liberty
 view with the workload's activity, of which 5.93 mW is the energy that the
 view charges on every edge of both clock pins, accessed or not, and the
-specification's estimate of 1.5 mW on top. Each SRAM draws 5.1 mW, 3.1 mW
+specification's estimate of 1.5 mW on top. Each SRAM drew 5.1 mW, 3.1 mW
 from its view and the estimate of 2.0 mW. While the macros' own grids
 carried M8 straps, the mesh's M8 was cut over every macro and its halo, and
 a register file's whole current came up the M9 straps over it from the
 first M8 strap south of the row: the drop there read 3.76% (run 08). With
 the mesh's M8 running over the row it reads 1.5% (run 09), at cells near
-the north edge; the register files read under 5 mV.
+the north edge; the register files read under 5 mV. With every macro port
+behind its own clock gate (section 10), release 2.0 charges each register
+file 4.24 mW (2.74 mW from its view) and each SRAM about 2.2 mW, so the
+register files take the SRAMs' strap pitch, and the drop reads 1.21% on VDD
+and 1.75% on VSS, at clock buffers near (128, 103) um (run 21).
 
 9 Clocks and timing plan
 ========================
