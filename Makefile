@@ -427,10 +427,15 @@ RESET_READ = $(YOSYS) -q -p "read_slang $(1) $(sort $(wildcard models/*.sv)) --t
 
 RESET_RTL       ?= $(RTL)
 
+# The stream handshake registers take the core reset one edge early, after
+# one plain flop, so that no beat moves on the edge where the core resets.
+RESET_ONE_STAGE := u_out.res_valid u_in.blk_ready
+RESET_CHECK      = $(PYTHON) scripts/check_reset_paths.py $(addprefix --one-stage ,$(RESET_ONE_STAGE))
+
 reset_paths:
 	mkdir -p $(CHECKS_DIR)/reset
 	$(call RESET_READ,$(RESET_RTL),$(CHECKS_DIR)/reset/rtl.json)
-	$(PYTHON) scripts/check_reset_paths.py $(CHECKS_DIR)/reset/rtl.json
+	$(RESET_CHECK) $(CHECKS_DIR)/reset/rtl.json
 
 # Scan shift through every chain of the stitched netlist
 $(SCAN_DIR)/$(DESIGN).v: $(RESULTS)/3_place.def scripts/write_netlist.tcl
@@ -515,9 +520,14 @@ checks_bad: $(SCAN_DIR)/$(DESIGN).v
 	cp -r rtl $(CHECKS_DIR)/bad/reset/
 	patch -s -d $(CHECKS_DIR)/bad/reset -p1 < tests/cases/reset_one_stage.patch
 	$(call RESET_READ,$(addprefix $(CHECKS_DIR)/bad/reset/,$(RTL)),$(CHECKS_DIR)/bad/reset/rtl.json)
-	! $(PYTHON) scripts/check_reset_paths.py $(CHECKS_DIR)/bad/reset/rtl.json \
-	  > $(CHECKS_DIR)/bad/reset.log
+	! $(RESET_CHECK) $(CHECKS_DIR)/bad/reset/rtl.json > $(CHECKS_DIR)/bad/reset.log
 	grep "RESET PATHS FAIL" $(CHECKS_DIR)/bad/reset.log
+	mkdir -p $(CHECKS_DIR)/bad/reset_wide
+	cp -r rtl $(CHECKS_DIR)/bad/reset_wide/
+	patch -s -d $(CHECKS_DIR)/bad/reset_wide -p1 < tests/cases/port_reset_wide.patch
+	$(call RESET_READ,$(addprefix $(CHECKS_DIR)/bad/reset_wide/,$(RTL)),$(CHECKS_DIR)/bad/reset_wide/rtl.json)
+	! $(RESET_CHECK) $(CHECKS_DIR)/bad/reset_wide/rtl.json > $(CHECKS_DIR)/bad/reset_wide.log
+	grep "plain stage 1 u_ctrl.u_reset_sync.assert_stage read by" $(CHECKS_DIR)/bad/reset_wide.log
 	$(PYTHON) tests/cases/scan_swap.py $< $(CHECKS_DIR)/bad/scan_swapped.v
 	! $(PYTHON) scripts/scan_chains.py $(CHECKS_DIR)/bad/scan_swapped.v --report $(SCAN_REPORT) \
 	  > $(CHECKS_DIR)/bad/scan.log
@@ -588,13 +598,15 @@ unit_rec:
 # before the second was added) and one more after each reset synchronizer,
 # and the APB bench on its late-write rule when the slave never aborts a
 # table write in a core reset. The reconstruction bench must fail when the
-# dequantizer's positive clip value is one low, and the macro and edge
-# benches when the line buffers' clock gates take the inverted clock.
+# dequantizer's positive clip value is one low, the macro and edge benches
+# when the line buffers' clock gates take the inverted clock, and the control
+# bench when the stream handshake outputs are reset on the core reset's edge.
 UNIT_EARLY_DIR  := $(UNIT_DIR)/bad/early
 UNIT_LATE_DIR   := $(UNIT_DIR)/bad/late
 UNIT_NO_ABORT_DIR := $(UNIT_DIR)/bad/no_abort
 UNIT_CLIP_DIR   := $(UNIT_DIR)/bad/clip
 UNIT_GATE_DIR   := $(UNIT_DIR)/bad/gate
+UNIT_PORT_DIR   := $(UNIT_DIR)/bad/port
 
 unit_bad:
 	rm -rf $(UNIT_DIR)/bad
@@ -650,6 +662,12 @@ unit_bad:
 	! $(UNIT_RUN) $(UNIT_GATE_DIR)/edge/sim.log tb/unit/thebe_edge_tb.sv \
 	  $(addprefix $(UNIT_GATE_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
 	grep -qE "u_line_(y0|y1|cb|cr) clock rose without a rising edge of clk" $(UNIT_GATE_DIR)/edge/sim.log
+	mkdir -p $(UNIT_PORT_DIR)
+	cp -r rtl $(UNIT_PORT_DIR)/
+	patch -s -d $(UNIT_PORT_DIR) -p1 < tests/cases/port_reset_late.patch
+	! $(UNIT_RUN) $(UNIT_PORT_DIR)/ctrl/sim.log tb/unit/thebe_ctrl_tb.sv \
+	  $(addprefix $(UNIT_PORT_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -q "port reset not applied after the first edge" $(UNIT_PORT_DIR)/ctrl/sim.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints

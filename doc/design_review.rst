@@ -193,6 +193,13 @@ R37  The unit benches of u_ctrl and u_apb         minor    The benches expect th
 R38  After scan shift the rate table and every    minor    The interface says that test mode is         None (documentation)
      register hold shifted data, and the                   followed by a core reset and a table write
      interface did not say so
+R39  From a random power-up state the result      moderate blk_ready and res_valid take the core reset  Sign-off gatesim on both netlists from
+     register can hold res_valid high on the               from the first plain flop after the          random start states (run 22); control
+     third edge after rst_n falls, where the core          synchronizer, so they are low after the      unit bench, and make unit_bad fails it
+     reset takes hold, and the controller takes            second edge and no beat moves on the third   with the port reset on the third edge
+     that beat (gate-level run of the synthesized          (replaces R14's fix for these two ports).
+     netlist, random start seed 1, run 21)                 That flop settles for a whole cycle, as in
+                                                           a two-flop synchronizer; release unchanged
 ==== ============================================ ======== ============================================ ==========================================
 
 No failing case was found for res_ready low or hold high for any number of

@@ -282,9 +282,10 @@ must run while the reset is applied. The two resets are independent and can
 be asserted and released in any order.
 
 A core reset takes hold on the third rising clk edge after rst_n falls, and
-rst_n must stay low for at least two clk cycles. It drops every job and
-partly sent result, and ``blk_ready`` and ``res_valid`` rise at the earliest
-on the fifth edge after rst_n rises. The rate table keeps its contents, and
+rst_n must stay low for at least 20 ns. It drops every job and partly sent
+result. ``blk_ready`` and ``res_valid`` are low after the second edge, so no
+beat moves on the third, and rise at the earliest on the fifth edge after
+rst_n rises. The rate table keeps its contents, and
 RATE accesses end with PSLVERR meanwhile. Edges written by dropped jobs are
 not undone, so the controller restarts at the first block of a tile with
 both availability bits low. An APB reset leaves the core running and the

@@ -165,12 +165,13 @@ Hold does not stop the APB slave or the rate-table write path.
 --------------------
 
 A core reset (``rst_n`` low) empties the pipeline and drops every job in
-flight, the job in the input buffer, any partly sent result, and a beat
-offered on the edge where the reset takes hold. The reset passes a two-flop
-synchronizer and two more plain flops, so it takes hold on the third rising
-edge of clk after ``rst_n`` falls, and a beat may still move on the first two.
-``blk_ready`` and ``res_valid`` are low from that third edge, and rise at the
-earliest on the fifth edge after ``rst_n`` rises. The first beat after the
+flight, the job in the input buffer and any partly sent result. The reset
+passes a two-flop synchronizer and two more plain flops, so it takes hold on
+the third rising edge of clk after ``rst_n`` falls. ``blk_ready`` and
+``res_valid`` are reset one edge earlier and are low after the second edge,
+so a beat may still move on the first two edges but never on the third. A
+block beat taken on the first two edges is dropped with its job. Both
+outputs rise at the earliest on the fifth edge after ``rst_n`` rises. The first beat after the
 reset is the first beat of a job. ``rst_n`` must stay low for at least four pclk
 periods (20 ns), so that a table write that the APB slave takes on the first
 two pclk edges after the fall reaches the core while it is still in reset. Edges already written by dropped

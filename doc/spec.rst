@@ -648,6 +648,7 @@ Signal           Bits  Meaning
 ================ ===== =====================================================
 cycle            7     Window counter, 0 to 95, registered in u_ctrl
 rst              1     Synchronous core reset, active high
+port_rst         1     Core reset of blk_ready and res_valid, one edge earlier
 p_valid, t_valid 1     A job is in stage P or T (stage_valid bits 0 and 1)
 r_valid, c_valid 1     A job is in stage R or C (bits 2 and 3)
 o_valid          1     A job is in stage O (bit 4)
@@ -728,7 +729,12 @@ its domain before any logic reads it; only that fully synchronous signal
 drives the synchronous resets, the clock-gate overrides and the rate-table
 write enable, and it is timed like any other path. A reset arriving in a
 register's setup window can then no longer leave a table word half written
-or an output register undecided. All other registers reset synchronously,
+or an output register undecided. The two stream handshake registers
+(``blk_ready`` and ``res_valid``) take the core reset from the first of those
+plain flops, one edge before the rest of the core, so that no beat can move
+on the edge where the core reset takes hold. That flop has a whole cycle to
+settle before they sample it, as in a two-flop synchronizer, and their
+release is unchanged. All other registers reset synchronously,
 and datapath registers without a functional need have no reset. The core
 reset is also synchronized into the pclk domain in the same way. The effects
 of each reset alone are specified in the interface specification (section 5).

@@ -60,14 +60,16 @@ module thebe_apb
   // through two plain flops after each synchronizer.
   thebe_reset_sync u_preset_sync (
     .clk    (pclk),
-    .arst_n (presetn),
-    .rst    (apb_reset)
+    .arst_n   (presetn),
+    .rst      (apb_reset),
+    .port_rst ()
   );
 
   thebe_reset_sync u_core_reset_sync (
     .clk    (pclk),
-    .arst_n (rst_n),
-    .rst    (core_reset)
+    .arst_n   (rst_n),
+    .rst      (core_reset),
+    .port_rst ()
   );
 
   thebe_sync #(

@@ -13,6 +13,7 @@ module thebe_ctrl
   input  logic               res_valid,
   input  logic               res_ready,
   output logic               rst,
+  output logic               port_rst,
   output logic [REGIONS-1:0] stall,
   output logic [REGIONS-1:0] gate_enable,
   output logic               stall_next,
@@ -31,8 +32,9 @@ module thebe_ctrl
   // the synchronizer, so that every synchronous reset is an ordinary timed path.
   thebe_reset_sync u_reset_sync (
     .clk    (clk),
-    .arst_n (rst_n),
-    .rst    (rst)
+    .arst_n   (rst_n),
+    .rst      (rst),
+    .port_rst (port_rst)
   );
 
   // ==========================================================================

@@ -8,6 +8,7 @@ module thebe_in
   input  logic             clk,
   input  logic             clk_free,
   input  logic             rst,
+  input  logic             port_rst,
   input  logic [6:0]       cycle,
   input  logic             stall_next,
 
@@ -215,7 +216,7 @@ module thebe_in
   assign job_full = job_held | (take & (beat_count == LAST_BEAT));
 
   always_ff @(posedge clk_free) begin
-    blk_ready <= ~rst & ~stall_next & ~job_full;
+    blk_ready <= ~port_rst & ~stall_next & ~job_full;
   end
 
 endmodule

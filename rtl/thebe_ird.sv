@@ -46,6 +46,7 @@ module thebe_ird
   localparam int REGIONS     = 7;
 
   logic               rst;
+  logic               port_rst;
   logic [REGIONS-1:0] stall;
   logic [REGIONS-1:0] gate_enable;
   logic [REGIONS-1:0] gated_clk;
@@ -171,6 +172,7 @@ module thebe_ird
     .res_valid    (res_valid),
     .res_ready    (res_ready),
     .rst          (rst),
+    .port_rst     (port_rst),
     .stall        (stall),
     .gate_enable  (gate_enable),
     .stall_next   (stall_next),
@@ -194,6 +196,7 @@ module thebe_ird
     .clk             (gated_clk[REGION_IN]),
     .clk_free        (clk),
     .rst             (rst),
+    .port_rst        (port_rst),
     .cycle           (cycle),
     .stall_next      (stall_next),
     .blk_valid       (blk_valid),
@@ -463,6 +466,7 @@ module thebe_ird
   thebe_out u_out (
     .clk             (clk),
     .rst             (rst),
+    .port_rst        (port_rst),
     .beat_valid      (beat_valid & beat_fresh),
     .beat_data       (beat_data),
     .res_valid       (res_valid),

@@ -5,6 +5,7 @@
 module thebe_out (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
   output logic         res_valid,
@@ -78,12 +79,19 @@ module thebe_out (
   // Registers
   // ==========================================================================
 
+  // res_valid falls one edge before the rest of the core reset
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      res_valid <= 1'b0;
+    end else if (output_free) begin
+      res_valid <= valid_if_free;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid  <= 1'b0;
       skid_valid <= '0;
     end else if (output_free) begin
-      res_valid  <= valid_if_free;
       skid_valid <= skid_valid_if_free;
     end else begin
       skid_valid <= skid_valid_if_held;

@@ -7,12 +7,13 @@
 // before any logic sees it: rst asserts and releases on clk edges only and
 // reaches synchronous resets, clock-gate overrides and write enables as an
 // ordinary timed path. The reset takes hold on the third edge after arst_n
-// falls and lets go on the fifth edge after it rises.
+// falls (port_rst on the second) and lets go on the fifth edge after it rises.
 
 module thebe_reset_sync (
   input  logic clk,
   input  logic arst_n,
-  output logic rst
+  output logic rst,
+  output logic port_rst
 );
 
   logic release_stage;
@@ -33,5 +34,11 @@ module thebe_reset_sync (
     assert_stage <= ~rst_n_sync;
     rst          <= assert_stage;
   end
+
+  // The stream handshake registers take the reset from the first plain flop,
+  // one edge before the rest of the core, so that no beat can move on the edge
+  // where the core reset takes hold. That flop has a whole cycle to settle
+  // before they sample it, and the release is unchanged because rst falls last.
+  assign port_rst = assert_stage | rst;
 
 endmodule

@@ -72,6 +72,29 @@ def reached(cells, sinks, flop):
     return flops, others
 
 
+# Every flop and output port in the combinational fan-out of one flop's Q
+def cone(cells, sinks, flop):
+    bits = [bit for bit in cells[flop]["connections"]["Q"] if isinstance(bit, int)]
+    flops = set()
+    ports = set()
+    seen = set()
+    while bits:
+        bit = bits.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        for name, port in sinks[bit]:
+            cell = cells.get(name)
+            if cell is None:
+                ports.add(name)
+            elif cell["type"] in ASYNC_FLOPS | PLAIN_FLOPS:
+                flops.add(name)
+            else:
+                for output in output_ports(cell):
+                    bits.extend(b for b in cell["connections"][output] if isinstance(b, int))
+    return flops, ports
+
+
 def label(name):
     return name.replace("$driver$", "")
 
@@ -79,9 +102,16 @@ def label(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="flattened design from write_json")
+    parser.add_argument("--one-stage", action="append", default=[], metavar="FLOP",
+                        help="flop that may take the reset after the first plain stage")
     arguments = parser.parse_args()
+    one_stage = set(arguments.one_stage)
 
     cells, sinks = load(arguments.netlist)
+    names = {label(name) for name in cells}
+    for name in sorted(one_stage - names):
+        print("RESET PATHS FAIL: listed flop %s is not in the design" % name)
+        return 1
     starts = sorted(name for name, cell in cells.items() if cell["type"] in ASYNC_FLOPS)
     if not starts:
         print("RESET PATHS FAIL: no flop with an asynchronous reset found")
@@ -105,6 +135,15 @@ def main():
             for flop in stages[-1]:
                 nexts, stage_others = reached(cells, sinks, flop)
                 plain = {name for name in nexts if cells[name]["type"] in PLAIN_FLOPS}
+                if depth == 1 and (stage_others or plain != nexts):
+                    early, ports = cone(cells, sinks, flop)
+                    listed = {label(name) for name in early - plain} <= one_stage
+                    if listed and not ports:
+                        print("%s: plain stage 1 %s also resets %s" % (
+                            label(start), label(flop),
+                            ", ".join(sorted(label(name) for name in early - plain))))
+                        stage_others = set()
+                        nexts = plain
                 if stage_others or plain != nexts:
                     for other in sorted(stage_others | (nexts - plain))[:5]:
                         print("%s: plain stage %d %s read by %s" % (label(start), depth,

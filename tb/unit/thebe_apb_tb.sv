@@ -47,6 +47,7 @@ module thebe_apb_tb;
     .res_valid   (1'b0),
     .res_ready   (1'b1),
     .rst         (rst),
+    .port_rst    (),
     .stall       (stall),
     .gate_enable (gate_enable),
     .stall_next  (stall_next),

@@ -14,6 +14,7 @@ module thebe_ctrl_tb;
   logic               res_valid;
   logic               res_ready;
   logic               rst;
+  logic               port_rst;
   logic [REGIONS-1:0] stall;
   logic [REGIONS-1:0] gate_enable;
   logic               stall_next;
@@ -30,6 +31,7 @@ module thebe_ctrl_tb;
     .res_valid   (res_valid),
     .res_ready   (res_ready),
     .rst         (rst),
+    .port_rst    (port_rst),
     .stall       (stall),
     .gate_enable (gate_enable),
     .stall_next  (stall_next),
@@ -98,6 +100,10 @@ module thebe_ctrl_tb;
       if (rst !== model_rst) begin
         errors++;
         $display("ERROR %t rst %b, expected %b", $time, rst, model_rst);
+      end
+      if (port_rst !== (model_assert | model_rst)) begin
+        errors++;
+        $display("ERROR %t port_rst %b, expected %b", $time, port_rst, model_assert | model_rst);
       end
       if (stall !== {REGIONS{model_stall}}) begin
         errors++;
@@ -200,6 +206,10 @@ module thebe_ctrl_tb;
     if (rst !== 1'b0) begin
       errors++;
       $display("ERROR core reset applied after the first edge");
+    end
+    if (port_rst !== 1'b1) begin
+      errors++;
+      $display("ERROR port reset not applied after the first edge");
     end
     drive(30, 50, 50);
     if (rst !== 1'b1) begin

@@ -92,6 +92,7 @@ module thebe_edge_tb;
     .clk            (gated_clk),
     .clk_free       (clk),
     .rst            (rst),
+    .port_rst       (rst),
     .cycle          (cycle),
     .stall_next     (hold),
     .blk_valid      (blk_valid),

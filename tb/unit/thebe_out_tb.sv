@@ -13,6 +13,7 @@ module thebe_out_tb;
   logic         res_valid;
   logic [127:0] res_data;
   logic         rst;
+  logic         port_rst;
   logic [0:0]   stall;
   logic [0:0]   gate_enable;
   logic         gated_clk;
@@ -33,6 +34,7 @@ module thebe_out_tb;
     .res_valid   (res_valid),
     .res_ready   (res_ready),
     .rst         (rst),
+    .port_rst    (port_rst),
     .stall       (stall),
     .gate_enable (gate_enable),
     .stall_next  (stall_next),
@@ -51,6 +53,7 @@ module thebe_out_tb;
   thebe_out dut (
     .clk        (clk),
     .rst        (rst),
+    .port_rst   (port_rst),
     .beat_valid (beat_valid & beat_fresh),
     .beat_data  (beat_data),
     .res_valid  (res_valid),
@@ -128,12 +131,15 @@ module thebe_out_tb;
     end
   end
 
-  // Reset empties the output from its second cycle
+  // Output empty from the edge after port_rst rises, one before the core reset
+  logic port_rst_before = 1'b0;
+
   always @(negedge clk) begin
-    if (rst === 1'b1 && rst_before && res_valid !== 1'b0) begin
+    if (port_rst === 1'b1 && port_rst_before && res_valid !== 1'b0) begin
       errors++;
       $display("ERROR %t result valid during reset", $time);
     end
+    port_rst_before = (port_rst === 1'b1);
     if (rst === 1'b1) begin
       expected = produced;
     end
