@@ -17,18 +17,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Scan input buffers
+# Input port buffers
 # ----------------------------------------------------------------------------
 
 # Every input port must meet a buffer. Port buffering leaves out scan inputs
-# whose budget it finds loose, and repair folded others into the path behind
-# them, so a scan input that meets a flop gets a buffer here, and the cells on
-# the scan inputs are kept.
+# whose budget it finds loose, and the placement repair folded the buffer of
+# res_ready into the gate behind it, so each input but the clocks that meets
+# another cell gets a buffer here, and the cells on the input nets are kept.
 foreach bterm [$block getBTerms] {
-  if {![string match "scan_in*" [$bterm getName]]} {
+  if {[$bterm getIoType] != "INPUT" || [$bterm getSigType] == "CLOCK" ||
+      [$bterm getName] in {clk pclk}} {
     continue
   }
   set net [$bterm getNet]
+  if {$net == "NULL"} {
+    continue
+  }
   set buffered 1
   foreach iterm [$net getITerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
