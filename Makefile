@@ -437,8 +437,14 @@ reset_paths:
 	$(call RESET_READ,$(RESET_RTL),$(CHECKS_DIR)/reset/rtl.json)
 	$(RESET_CHECK) $(CHECKS_DIR)/reset/rtl.json
 
-# Scan shift through every chain of the stitched netlist
-$(SCAN_DIR)/$(DESIGN).v: $(RESULTS)/3_place.def scripts/write_netlist.tcl
+# Scan shift through every chain of the stitched netlist. The netlist is
+# written again whenever the database or its name changes, since the placed
+# and the final database both serve.
+$(SCAN_DIR)/database.txt: FORCE
+	mkdir -p $(@D)
+	echo "$(SCAN_DATABASE)" | cmp -s - $@ || echo "$(SCAN_DATABASE)" > $@
+
+$(SCAN_DIR)/$(DESIGN).v: $(SCAN_DATABASE) $(SCAN_DIR)/database.txt scripts/write_netlist.tcl
 	mkdir -p $(@D)
 	DATABASE=$(SCAN_DATABASE) NETLIST=$@ $(NETLIST_WRITE) scripts/write_netlist.tcl \
 	  > $(@D)/write.log 2>&1 || (tail -5 $(@D)/write.log; rm -f $@; exit 1)
@@ -857,3 +863,6 @@ SIGNOFF_SUMMARY = verdict=$$(grep -h -o -E "^SIGNOFF [A-Z]+" $(2)/$(3).log 2>/de
 
 signoff_run:
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_DIR)
+
+.PHONY: FORCE
+FORCE:
