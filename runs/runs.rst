@@ -58,6 +58,10 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
               in part                                                                   order saves 4,400 hold buffers
 21   235b953  GDS, sign-off    +19.9      0         +9.9      0        0     18,443     2.0: 28 passed, gatesim open; die
                                                                                         42,364 um2, 54.4 mW
+22   0380899  GDS, sign-off    +21.5      0         +4.9      0        0     18,359     Early port reset: gatesim passes;
+                                                                                        res_ready lost its buffer
+23   2fa5405  GDS, sign-off    +23.8      0         +8.9      1        0     18,360     2.0 signed off, 29 passed; inputs
+                                                                                        buffered; port registers 35.0 ps
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -77,4 +81,6 @@ are equal on 1.0 and 1.1, and its area is that of 1.1 (1.0: 22,463). Run
 15 gives run 13's figures of 1.1 again, as sign-off's release run. Run 17
 gives the flat synthesis's cells with flops costed as SDFH. Run 20 built the RTL of 1.1 with
 the flow of its commit and gives sign-off's figures of slack, clocks and
-electrical only. Run 21 gives sign-off's figures, as run 10.
+electrical only. Runs 21 to 23 give sign-off's figures, as run 10. The
+overflow of run 23 is that of the first global route, one edge over by one
+track; the reroutes after the repairs left none.
