@@ -17,42 +17,38 @@ mode-decision controller on its south edge. Function, streams and registers
 are specified in the Thebe-IRD interface specification, and floorplan and
 clocking in the Thebe-IRD lane specification.
 
-These notes go with the hand-off views of release 1.0 (section 9). Layout
-figures are those of run 10, which rebuilt the layout and the views of
-commit f64bd27 (RTL frozen at commit 21bab62) from a clean checkout with
-``make signoff``. Release 1.1 gates the macros' clocks to save power, as an
-ECO on the routed layout of 1.0; section 11 gives what changes for the
-chip. Release 2.0 keeps the function of 1.1 in a smaller die, and section
-12 gives what changes for the chip. Sections 2 to 10 keep the figures of
-1.0 where section 12 gives none of its own.
+These notes go with the hand-off views of release 2.0 (section 9). Layout
+figures are those of run 23, which built the layout and the views of
+commit 2fa5405 with ``make signoff``. Releases 1.0 and 1.1 have other
+outlines and pin positions, and section 11 gives what changes from them.
 
 2 Outline and pins
 ==================
 
-The die is a 2:1 rectangle of 307.80 x 156.06 um (48,035 um2) with its origin
-at the south-west corner, and the core is 303.48 x 151.74 um. The seven macros
-stand in a row along the north edge, and the cells fill the rest of the core
-at 59.8% utilization (run 10).
+The die is a 2:1 rectangle of 288.954 x 146.610 um (42,364 um2) with its
+origin at the south-west corner, and the core is 284.634 x 142.290 um. The
+seven macros stand in a row along the north edge, and the cells fill the
+rest of the core at 57.9% utilization (run 23).
 
 Each signal pin is a 0.024 x 0.084 um shape on the die edge, centred on a
 routing track. The 260 stream pins are on the south edge in M5, in the
 controller's order, spread from 10 um inside each corner at a pitch of about
-1.11 um. The other 104 pins are on the west edge in M4, with clk at its
+1.04 um. The other 104 pins are on the west edge in M4, with clk at its
 middle. The pin-order file (``thebe_ird_pin_order.txt``) lists each pin with
 its edge, south pins from west to east and west pins from south to north, and
 never changes after the first layout. The groups are listed in the following
-table, with the pin centres of the views of run 10.
+table, with the pin centres of the views of run 23.
 
 ============= ==== ===== ===== ============================================ ================
 Group         Pins Edge  Layer Order along the edge                         Centres (um)
 ============= ==== ===== ===== ============================================ ================
-Handshakes    4    south M5    blk_valid, blk_ready, res_valid, res_ready   x 10.0 to 13.4
-Stream data   256  south M5    For each byte b from 0 to 15, blk_data[8b]   x 14.5 to 297.8
+Handshakes    4    south M5    blk_valid, blk_ready, res_valid, res_ready   x 10.0 to 13.1
+Stream data   256  south M5    For each byte b from 0 to 15, blk_data[8b]   x 14.2 to 278.9
                                to [8b+7], then res_data[8b] to [8b+7]
-Control, scan 20   west  M4    hold, rst_n, scan_en, test_mode, then        y 5.0 to 75.0
+Control, scan 20   west  M4    hold, rst_n, scan_en, test_mode, then        y 5.0 to 70.3
                                scan_in[i] and scan_out[i] for i from 0 to 7
-Core clock    1    west  M4    clk                                          y 78.0
-APB           83   west  M4    pclk, presetn, apb_psel, apb_penable,        y 81.0 to 151.1
+Core clock    1    west  M4    clk                                          y 73.3
+APB           83   west  M4    pclk, presetn, apb_psel, apb_penable,        y 76.3 to 141.6
                                apb_pwrite, apb_paddr[0] to [11],
                                apb_pwdata[0] to [31], apb_prdata[0] to
                                [31], apb_pready, apb_pslverr
@@ -61,16 +57,15 @@ APB           83   west  M4    pclk, presetn, apb_psel, apb_penable,        y 81
 3 Layers and blockages
 ======================
 
-Signals route on M1 to M7, and M8 and M9 carry only the supplies. Sign-off
-found no signal net above M7 (run 10). The LEF abstract blocks M1 to M7 over
-the whole die and shows the supply pins on M9.
+Signals route on M1 to M7, and M8 and M9 carry only the supplies. The LEF
+abstract blocks M1 to M7 over the whole die and shows the supply pins on M9.
 
 M8 is neither blocked nor a pin in the abstract, although it carries the mesh
-straps of the lane, 1.6 um wide and 2.7 um apart from y = 4.16 um to the
-north edge, over the macro row as well. The top must place an M8
-routing blockage over the outline, or keep any M8 of its own on the straps of
-the same net. Nor may the top route signals across the lane on M9, where
-1.1 um gaps separate the supply pins.
+straps of the lane, 1.6 um wide and 2.7 um apart from y = 4.16 um to
+141.86 um, over the macro row as well. The top must place an M8 routing
+blockage over the outline, or keep any M8 of its own on the straps of the
+same net. Nor may the top route signals across the lane on M9, where 1.1 um
+gaps separate the supply pins.
 
 4 Supply
 ========
@@ -82,10 +77,10 @@ The lane has one supply, VDD, and one ground, VSS. The cell rails on M1 and
 M2 join M5 and M6 straps, and M7 straps carry these up to a mesh of M8 and M9
 straps, 1.6 um wide at a pitch of 5.4 um for each rail. The macros bring
 their supplies up on M4 and have M5 to M7 straps of their own, which join
-the mesh's M8 over them. The supply
-pins are the 56 M9 straps of each rail, running from y = 2.151 um to
-153.909 um, with VDD centred at x = 6.86 + 5.4 k um and VSS at
-x = 4.16 + 5.4 k um for k from 0 to 55 (views of run 10).
+the mesh's M8 over them. The supply pins are the M9 straps, running from
+y = 2.151 um to 144.459 um: 52 of VDD centred at x = 6.86 + 5.4 k um for k
+from 0 to 51, and 53 of VSS at x = 4.16 + 5.4 k um for k from 0 to 52 (views
+of run 23).
 
 4.2 Feed points and IR drop
 ---------------------------
@@ -94,38 +89,40 @@ The static IR analysis assumes that the chip feeds each rail through
 microbumps on a 50 um grid, with VDD bumps at (25 + 50 i, 25 + 50 j) um and
 VSS bumps at (50 + 50 i, 50 + 50 j) um from the die origin. Each bump is taken
 as a 16 um pad that feeds its rail as an ideal supply at each crossing of the
-rail's M8 and M9 straps under it. That gives 162 feed points on VDD and 112
-on VSS, which ``scripts/bump_sources.py`` writes into the sign-off
-configuration from the final DEF. A chip whose bumps lie elsewhere must
-repeat the analysis with its own feed points. The drop in the bumps and the
-package adds to that of the lane, so the specification's 3% must be divided
-between the lane and the chip.
+rail's M8 and M9 straps under it. That gives 162 feed points on VDD (18
+bumps) and 70 on VSS (10 bumps), which ``scripts/bump_sources.py`` writes
+into the sign-off configuration from the final DEF. A chip whose bumps lie
+elsewhere must repeat the analysis with its own feed points. The drop in the
+bumps and the package adds to that of the lane, so the specification's 3%
+must be divided between the lane and the chip.
 
-The results of run 10 are listed in the following table.
+The results of run 23 are listed in the following table.
 
 ==== ================ ====================================== ==============
 Rail Worst drop       Location                               Macros
 ==== ================ ====================================== ==============
-VDD  1.52% (10.6 mV)  Cells near the north edge, at (185.1,  At most 4.7 mV
-                      152.0) um, between the register files
-VSS  1.58% (11.1 mV)  The same cells, at (185.1, 152.3) um   At most 5.0 mV
+VDD  0.68% (4.8 mV)   Cells near the north edge, at (170.9,  At most 2.4 mV
+                      142.8) um, between the register files
+VSS  1.18% (8.3 mV)   The same cells, at (170.9, 142.6) um   At most 4.6 mV
 ==== ================ ====================================== ==============
 
-Each register file draws 7.65 mW in the analysis through a footprint 8.4 um
-wide, 5.93 mW of it the energy that its Liberty view charges on every edge
-of both clock pins. The mesh's M8 runs over the macro row, so the current
-reaches each macro sideways from the nearest bumps.
+Each register file draws about 4.25 mW in the analysis (2.75 mW from its
+Liberty view and the specification's 1.5 mW) through a footprint 8.4 um
+wide. The mesh's M8 runs over the macro row, so the current reaches each
+macro sideways from the nearest bumps.
 
 4.3 Power
 ---------
 
 The specification estimates 2.0 mW for each 256x64 and 64x256 macro and
 1.5 mW for each 128x64, 13.0 mW for the seven. With the activity of the
-workload run at TT, the power check of run 10 counted 85.0 mW for the lane,
-of which 40.7 mW in the macros, 17.1 mW in the clock network, 16.0 mW in the
-registers and 11.2 mW in combinational cells. The macros' power comes from
-their Liberty views and these estimates, so the totals and the IR figures
-are estimates.
+workload run at TT, the power check of run 23 counted 54.9 mW for the lane,
+of which 19.6 mW in the macros (13.0 mW of it the estimates), 13.6 mW in
+the registers, 12.1 mW in combinational cells and 9.6 mW in the clock
+network. Each macro port is clocked through its own gate, which its
+access term enables, so the macros' Liberty views charge their clock energy
+only on the edges of an access. The macros' power comes from their Liberty
+views and these estimates, so the totals and the IR figures are estimates.
 
 5 Clocks
 ========
@@ -143,22 +140,25 @@ shift 10 ns   10 ns, same edges  1       1
 
 The constraints count port budgets from a reference register nearest the
 mean clock arrival. Its insertion delay from the clock pin, with 5% derates,
-comes from ``make check_liberty`` (views of run 10), the arrivals at all
-registers from ``make clock_report`` (run 10), and the largest distance of a
-port register from the mean from sign-off (run 10). The figures are listed
-in the following table, in ps.
+comes from ``make check_liberty`` (views of run 23), the arrivals at all
+registers from ``make clock_report`` (run 23), and the largest distance of
+a port register from the mean from sign-off (run 23). The figures are
+listed in the following table, in ps.
 
 ===== ====== ========= ========= ======== ======== ======== =========
 Clock Corner Reference Reference Register Register Register Port
              late      early     minimum  mean     maximum  registers
 ===== ====== ========= ========= ======== ======== ======== =========
-clk   SS     522.1     444.6     479.1    491.9    517.2    23.1
-clk   FF     290.1     248.6     263.3    275.5    295.5    20.0
-pclk  SS     129.3     107.6     125.0    130.6    140.5    9.8
-pclk  FF     65.4      56.1      63.6     67.8     73.2     5.5
+clk   SS     508.6     436.7     480.3    493.4    528.4    35.0
+clk   FF     276.6     239.4     257.8    269.5    280.1    10.6
+pclk  SS     181.4     156.0     180.0    186.0    188.1    6.0
+pclk  FF     94.2      82.2      95.5     96.9     99.6     2.7
 ===== ====== ========= ========= ======== ======== ======== =========
 
 The specification's limit for the stream registers is 30 ps from the mean.
+The nine macro clock pins hang on branches that the flow builds behind the
+RTL's clock gates (lane specification, section 10.2), and lie from -9.5 to +8.2 ps of the registers' mean at SS and from -7.1 to
++3.0 ps at FF.
 The Liberty model carries the insertion delay as clock-tree path arcs
 (section 9.2), which the top's clock tree balances against.
 
@@ -166,7 +166,7 @@ The Liberty model carries the insertion delay as clock-tree path arcs
 =============
 
 6.1 Budgets in the constraints
--------------------------------------
+------------------------------
 
 The functional constraints give each port an external delay against the mean
 clock arrival, as listed in the following table. An input arrives at most the
@@ -185,60 +185,57 @@ scan_in                              pclk  360      0 on clk
 scan_out                             clk   360      0        10
 ==================================== ===== ======== ======== =========
 
-The scan inputs are budgeted on pclk for setup, because chains 6 and 7 start
-on APB flops, and on clk for hold. rst_n and presetn are asynchronous and
-reach only their synchronizers, within 909 ps of the pin, with no hold or
-removal check. The crossings between clk and pclk lie inside the lane and are
+The scan inputs are budgeted on pclk for setup, because two chains start on
+APB flops, and on clk for hold. rst_n and presetn are asynchronous and reach
+only their synchronizers, within 909 ps of the pin, with no hold or removal
+check. The crossings between clk and pclk lie inside the lane and are
 bounded to 909 ps there. In the shift mode each port has 2,000 ps of the
 10 ns period.
 
 6.2 Budgets at the pins
-------------------------------
+-----------------------
 
 A top that times the lane by its Liberty model counts from the edge at the
 lane's clk pin, with the neighbour's registers clocked one insertion delay
 later, like the reference register. An input budget therefore grows by the
 late insertion delay and an output budget shrinks by the early one, as listed
-in the following table in ps (views of run 10).
+in the following table in ps (views of run 23).
 
 ============== ======== ======== ======== ========
 Ports          SS max   SS min   FF max   FF min
 ============== ======== ======== ======== ========
-Stream inputs  882.1    444.6    650.1    248.6
-Stream outputs -84.6    -522.1   111.4    -290.1
-hold           972.1    444.6    740.1    248.6
-APB inputs     2,629.3  107.6    2,565.4  56.1
-APB outputs    2,392.4  -129.3   2,443.9  -65.4
+Stream inputs  868.6    436.7    636.6    239.4
+Stream outputs -76.7    -508.6   120.6    -276.6
+hold           958.6    436.7    726.6    239.4
+APB inputs     2,681.4  156.0    2,594.2  82.2
+APB outputs    2,344.0  -181.4   2,417.8  -94.2
 ============== ======== ======== ======== ========
 
 ``make check_liberty`` times the Liberty model as one cell in a top with these
 budgets, the same drivers and loads and 5% derates. Each port group meets
-its budgets at both corners, with the least slack at the APB inputs' hold at
-FF (8.8 ps) and the stream inputs' hold at FF (10.7 ps), and each group's
-worst slack lies within 3 ps of the block's own timing (views of run 10).
+its budgets at both corners, with the least slack at the stream inputs' hold
+at FF (10.3 ps) and the APB inputs' hold at FF (11.3 ps), and each group's
+worst slack lies within 1.6 ps of the block's own timing (views of run
+23).
 
 6.3 Hold at the stream inputs
 -----------------------------
 
 The specification's minimum input delay of 0 ps means that the neighbour
 must not change blk_valid, blk_data or res_ready before the lane's mean clock
-arrival. The lane's own timing of the final layout leaves +9.2 ps of hold
-slack on that budget at FF (blk_data[93], run 10), and sign-off's worst hold
-slack anywhere is +7.2 ps at FF, on a scan input inside the lane. Counted
-from the rising edge at the lane's clk pin, the inputs must hold at least as
-long as listed in the following table. Each figure is the early insertion
-delay less the hold slack.
+arrival. The lane's own timing of the final layout leaves +10.2 ps of hold
+slack on that budget at FF (blk_data[62], run 23). Counted from the rising
+edge at the lane's clk pin, the inputs must hold at least as long as listed
+in the following table. Each figure is the early insertion delay less the
+hold slack, in the lane's own timing and in the Liberty model, and the
+larger of the two applies.
 
-====== ========= ==========================================
-Corner Hold (ps) Source
-====== ========= ==========================================
-SS     423.5     Lane timing, 444.6 less 21.1 (run 10)
-FF     239.4     Lane timing, 248.6 less 9.2 (run 10)
-====== ========= ==========================================
-
-The Liberty model asks for slightly less, 422.5 ps at SS and 237.9 ps at FF,
-because the top lumps the pin's load onto its driver, which slows the driver
-and flatters hold, so the figures of the table apply.
+====== =========== ======= ==============================================
+Corner Lane timing Liberty Source
+====== =========== ======= ==============================================
+SS     401.4 ps    401.5   436.7 less 35.3 (lane) or 35.2 (Liberty)
+FF     229.2 ps    229.2   239.4 less 10.2 (lane) or 10.3 (Liberty)
+====== =========== ======= ==============================================
 
 6.4 Derates
 -----------
@@ -246,9 +243,9 @@ and flatters hold, so the figures of the table apply.
 The Liberty clock-to-output and clock-tree path arcs carry no OCV derate.
 They hold the nominal delays of their corner, while the setup and hold arcs
 already include the derates of the block. The top must apply the same 5%
-derates to the model, 0.95 early and 1.05 late on cell and net delays, as ``make
-check_liberty`` does. A derate of delays leaves the setup and hold arcs
-unchanged.
+derates to the model, 0.95 early and 1.05 late on cell and net delays, as
+``make check_liberty`` does. A derate of delays leaves the setup and hold
+arcs unchanged.
 
 7 Operation
 ===========
@@ -260,7 +257,9 @@ A beat moves on a rising edge of clk where valid and ready are both high.
 Valid must not depend on ready, and ``res_ready`` must never wait for input
 progress, because the stall lowers ``blk_ready`` while a result beat waits.
 The lane accepts one job of 14 beats every 96 unstalled cycles and returns a
-result of 26 beats. The tile scheduler's ``hold`` and the output handshake
+result of 26 beats, whose first beat is on the port from the edge that ends
+cycle 40 of the fourth window after the job's first (interface
+specification, section 3.3). The tile scheduler's ``hold`` and the output handshake
 merge into one registered stall::
 
     stall <= hold | (res_valid & ~res_ready)
@@ -318,22 +317,23 @@ bit 0 is low, with no job in the lane. Hold does not block table writes.
 Full scan uses eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. In
 the shift mode ``scan_en`` and ``test_mode`` are high, clk and pclk run on
 one 10 ns waveform, and the clock gates pass their clocks. The chains of
-run 10, stitched by location after placement, are listed in the following
-table.
+run 23, stitched by location and clock net after placement, are listed in
+the following table.
 
 ======= ============ ============================================== ========
 Chains  Flops        Content                                        Inverts
 ======= ============ ============================================== ========
-0 to 5  4,036 each   clk flops                                      No
-6       4,036        29 pclk flops, a lockup latch, 4,007 clk flops No
-7       4,037        46 pclk flops, a lockup latch, 3,991 clk flops Yes
+0 to 5  3,176 each   clk flops                                      No
+6       3,176        14 pclk flops, a lockup latch, 3,162 clk flops No
+7       3,176        61 pclk flops, a lockup latch, 3,115 clk flops No
 ======= ============ ============================================== ========
 
 The scan flop has only an inverted output, so a chain with an odd number of
-flops inverts. The lockup latches open on the falling edge of pclk, and the
-18 synchronizer flops stay out of the chains. ``make scan_sim`` flushed all
-eight chains of the final netlist on run 10. The rate table lies in the
-chains, so after scan test both resets are applied and the table rewritten.
+flops would invert, and none does. The lockup latches open on the falling
+edge of pclk, and the 18 synchronizer flops stay out of the chains. ``make
+scan_sim`` flushed all eight chains of the final netlist on run 23. The
+rate table lies in the chains, so after scan test both resets are applied
+and the table rewritten.
 
 9 Views
 =======
@@ -346,7 +346,7 @@ into ``build/views/``, where two builds from one layout gave byte-identical
 files. The LEF, Liberty and SDC files name ``make views`` as their generator
 in their header. ``make update_views`` copies the LEF and Liberty files into
 ``views/``, where sign-off holds them equal to the rebuilt ones. The views
-are listed in the following table (views of run 10).
+are listed in the following table (views of run 23).
 
 ===================== ======================= ==========================================
 View                  File                    Content
@@ -355,10 +355,10 @@ GDS                   thebe_ird.gds           Final layout from ``make final``
 LEF abstract          thebe_ird.lef           Outline, pins and blockages
 Liberty               thebe_ird_SS.lib        Functional timing model at SS
 Liberty               thebe_ird_FF.lib        Functional timing model at FF
-Netlist               thebe_ird.v             135,719 cells and 7 macros, no fill,
+Netlist               thebe_ird.v             110,386 cells and 7 macros, no fill,
                                               decap or tap cells
-Netlist with supplies thebe_ird_pg.v          282,950 cells and 7 macros, with supplies
-Parasitics            thebe_ird_SS.spef       144,551 nets, also as thebe_ird_FF.spef
+Netlist with supplies thebe_ird_pg.v          245,700 cells and 7 macros, with supplies
+Parasitics            thebe_ird_SS.spef       119,994 nets, also as thebe_ird_FF.spef
 Constraints           thebe_ird_func.sdc      Functional mode, resolved on the layout
 Constraints           thebe_ird_shift.sdc     Shift mode, resolved on the layout
 Pin order             thebe_ird_pin_order.txt Copy of ``flow/pin_order.txt``
@@ -373,9 +373,9 @@ single model, so the SS and FF parasitics are identical, and the fast corner
 has no minimum RC of its own.
 
 The constraint files stand alone. They name one register near the mean
-arrival as the reference pin for both corners (u_fwd.u_store.luma_dq[735]
-for clk, u_apb.table_write_data[0] for pclk), and either corner can read
-them. Times are in ps.
+arrival as the reference pin for both corners (u_in.luma_p[525] for
+clk, u_apb.apb_prdata[30] for pclk), and either corner can read them.
+Times are in ps.
 
 9.2 Liberty model
 -----------------
@@ -386,17 +386,17 @@ session with both gives the fast model the slow clock-to-output. The model
 comes from the functional constraints without the port driver, so each arc
 starts at the pin and the top counts its own driver once. A few values, at
 zero input transition and the smallest load of each table, are listed in the
-following table in ps (views of run 10).
+following table in ps (views of run 23).
 
 =========== ======================================= ============== ==============
 Pins        Arc                                     SS             FF
 =========== ======================================= ============== ==============
-clk         Insertion, rising edge, least to most   418.1 to 513.4 235.3 to 291.8
-clk         Minimum period                          885.5          594.7
-blk_data    Hold to clk                             299.7 to 435.8 194.2 to 251.2
-blk_ready   Clock-to-output, early to late          685.6 to 726.8 368.0 to 384.4
-res_data    Clock-to-output, early to late          596.0 to 717.7 322.2 to 387.2
-apb_prdata  Clock-to-output, early to late          223.1 to 260.8 113.4 to 129.5
+clk         Insertion, rising edge, least to most   430.5 to 505.9 237.5 to 269.9
+clk         Minimum period                          893.7          585.0
+blk_data    Hold to clk                             245.6 to 418.7 158.4 to 234.7
+blk_ready   Clock-to-output, early to late          740.9 to 773.4 395.4 to 408.2
+res_data    Clock-to-output, early to late          578.1 to 738.4 307.2 to 386.1
+apb_prdata  Clock-to-output, early to late          273.1 to 319.1 138.8 to 158.0
 =========== ======================================= ============== ==============
 
 Each clock-to-output arc appears twice, and the group with an ``sdf_cond``
@@ -405,124 +405,69 @@ functional mode holds them at 0, and apb_penable has none because the slave
 starts a transfer in its setup phase and never reads it. rst_n and presetn
 have setup arcs only. The model leaves out the bounds on the crossings
 between clk and pclk, which lie inside the lane and were signed off there
-(run 10). Its area attribute is the cell area of 27,283.1 um2, so the top
-takes the size of the lane from the LEF.
+(run 23). Its area attribute is 23,179.4 um2, less than the die, so the
+top takes the size of the lane from the LEF.
 
 9.3 Checks of the views
 -----------------------
 
-``make check_views`` runs two checks, and both passed on the views of run 10.
-``check_pins`` holds the LEF and final DEF pins to the pin-order file by
-edge, layer and order. ``check_liberty`` holds the worst slack of each port
-group in the Liberty model within 3 ps of the block's own timing. ``make
-check_views_bad`` shows each failing on its bad input.
+``make check_views`` runs two checks, and both passed on the views of run
+23. ``check_pins`` holds the LEF and final DEF pins to the pin-order file
+by edge, layer and order. ``check_liberty`` holds the worst slack of each
+port group in the Liberty model within 3 ps of the block's own timing.
+``make check_views_bad`` shows each failing on its bad input.
 
 10 Open items
 =============
 
-The lane is signed off (run 10). The items that the chip's integration must
-allow for are listed in the following table.
+The layout of run 23 passed sign-off (SIGNOFF PASS, 29 checks). The items that the chip's integration must allow for are listed
+in the following table.
 
 =================== ==================================================== ===========
 Item                Figure                                               Run
 =================== ==================================================== ===========
-Stream input hold   +9.2 ps at FF on the 0 ps minimum budget, in the     10
+Stream input hold   +10.2 ps at FF on the 0 ps minimum budget, in the    23
                     lane's own timing (section 6.3)
-M8 in the abstract  Neither blocked nor a pin (section 3)                Views of 10
-Macro views         Typical timing views only, derated by 10% at SS and  10
+Port registers      The stall copies of u_ctrl are clocked 35.0 ps after 23
+                    the registers' mean at SS, over the 30 ps of the
+                    lane specification's timing plan. Sign-off's limit
+                    (5% of the period) and the budgets of section 6 are
+                    met
+M8 in the abstract  Neither blocked nor a pin (section 3)                Views of 23
+Macro views         Typical timing views only, derated by 10% at SS and  23
                     FF. Power and IR drop are estimates
-IR drop             1.58% of the specification's 3% in the lane, with    10
+IR drop             1.18% of the specification's 3% in the lane, with    23
                     ideal supplies at the assumed bumps (section 4.2)
-DRC                 Judged on 100 of the die's 496 windows. 95,044       10
-                    markers in 13 rules that stock blocks also break
+DRC                 Judged on 87 of the die's 435 windows. 81,972        23
+                    markers in 14 rules that stock blocks also break
                     were not judged
 =================== ==================================================== ===========
 
-11 Release 1.1
-==============
+11 Earlier releases
+===================
 
-11.1 Changes
-------------
-
-Release 1.1 clocks each of the nine macro ports through a clock gate
-enabled by the port's own access term (lane specification, section 10).
-It was made as an ECO on the routed database of release 1.0: the RTL of
-1.0 stays frozen, make applies the patch to a copy of it, and every cell of
-1.0 keeps its place (sign-off's frozen check: ports, pins, pin order,
-outline and placement unchanged, 18 cells added, none moved or removed;
-run 13). Ports, pin order, outline, layers, supply pins and the LEF
-abstract are the same as in 1.0, so a top built for 1.0 takes 1.1 without
-change. Operation at the ports is unchanged, cycle for cycle.
-
-Release 1.1 passed sign-off with the release bars on its own
-configuration (run 15), on the same build and with the same figures as
-run 13.
-
-11.2 Power and clocks
+11.1 Builds and views
 ---------------------
 
-With the workload's activity at TT, the power check of run 13 counted
-63.0 mW for the lane against 85.0 mW for 1.0. The saving is clock energy
-of the macros, which their Liberty views charge on every edge of a clock
-pin. The macros' share is listed in the following table, in mW; each
-figure includes the specification's estimate (2.0 mW for each 256x64 and
-64x256 macro, 1.5 mW for each 128x64), so the figures are estimates.
+Release 1.0 is built by commit f64bd27 and release 1.1 by commit 5eadfb9,
+each with ``make signoff`` from a clean checkout of that commit. Release 1.1
+is an ECO on the routed database of 1.0 that clocks each of the nine macro
+ports through a clock gate enabled by the port's own access term, and its
+commit builds both layouts. Their LEF and Liberty views are kept under
+``views/1.0/`` and ``views/1.1/``, and their integration notes, with the
+figures of runs 10 and 13, are those of their commits. Release 1.1 has the
+outline, pins and LEF abstract of 1.0.
 
-======================= ========== ==========
-Macro                   1.0        1.1
-======================= ========== ==========
-u_edge.u_line_y0        5.09       2.21
-u_edge.u_line_y1        5.09       2.21
-u_edge.u_line_cb        5.09       2.24
-u_edge.u_line_cr        5.09       2.24
-u_edge.u_sub            5.09       2.18
-u_resid_a               7.65       3.92
-u_resid_b               7.64       3.91
-All seven               40.74      18.91
-======================= ========== ==========
+11.2 Changes in release 2.0
+---------------------------
 
-The gates moved the macros' clock pins at SS from 440.9 to 514.6 ps (1.0)
-to 477.7 to 518.8 ps (1.1), against a register mean of 492.0 ps, and the
-largest distance of a stream register from the mean fell from 23.1 to
-18.0 ps (clock report, run 13). The registers' arrivals and the port
-budgets of section 6 are otherwise those of 1.0.
-
-11.3 Views
-----------
-
-At commit 5eadfb9, ``make eco`` builds the layout of 1.1 and ``make eco_views`` its views
-into ``build/views_eco1/``, with the same files and generators as section
-9. The LEF and Liberty views of 1.1 are committed under ``views/1.1/``,
-beside those of 1.0, and the 1.1 sign-off configuration
-(``signoff/thebe_ird_eco1.toml``) holds them equal to the rebuilt ones. The
-LEF is identical to that of 1.0.
-
-11.4 Port timing
-----------------
-
-The budgets of section 6 hold for 1.1. Its constraint files name
-u_fwd.u_store.current_dq[1140] as the clk reference register, the one
-nearest the mean arrival of its layout, and u_apb.table_write_data[0] for
-pclk, as in 1.0. ``make check_liberty`` on the 1.1 views gave the port
-slacks of 1.0 within 7.2 ps at FF, the hold input's setup slack being the
-one that moved (245.9 ps against 253.1 ps), and the stream inputs' hold at
-FF is +9.2 ps, as in 1.0. The open items of section 10 stand for 1.1, with
-its IR drop at 0.89% (run 13).
-
-12 Release 2.0
-==============
-
-12.1 Changes
-------------
-
-Release 2.0 has the function of 1.1, bit for bit, with less storage
-(lane specification, section 2.4), and is built from its RTL with the macro
-clock gates in it. The figures below are those of run 21, which is not yet
-signed off (section 12.4). The changes that the chip sees are listed in the
-following table.
+Release 2.0 has the function of 1.1, bit for bit, with less storage (lane
+specification, section 2.4), and is built from its RTL with the macro clock
+gates in it. The changes that the chip sees are listed in the following
+table.
 
 =================== ============================== ==============================
-Item                Release 1.1                    Release 2.0
+Item                Releases 1.0 and 1.1           Release 2.0
 =================== ============================== ==============================
 Die                 307.80 x 156.06 um, 48,035 um2 288.954 x 146.610 um, 42,364
                                                    um2
@@ -532,48 +477,27 @@ Control and scan,   y 5.0 to 75.0 um               y 5.0 to 70.3 um
 west
 clk, west           y 78.0 um                      y 73.3 um
 APB, west           y 81.0 to 151.1 um             y 76.3 to 141.6 um
-Macro row           west end at x 65.5 um          west end at x 56.05 um
+Supply pins on M9   56 a rail                      52 VDD, 53 VSS
 First result beat   cycle 48 of window n + 4       cycle 40 of window n + 4
 rst_n low           at least two clk cycles        at least four pclk periods
                                                    (20 ns)
-Power, workload at  63.0 mW                        54.4 mW
+blk_ready and       low from the third edge after  low from the second edge
+res_valid in a core rst_n falls                    after rst_n falls
+reset
+Power, workload at  85.0 mW (1.0), 63.0 mW (1.1)   54.9 mW
 TT
-Static IR drop      0.89%                          1.75% (VSS), 1.21% (VDD)
+Static IR drop      1.58% (1.0), 0.89% (1.1)       1.18% (VSS)
 =================== ============================== ==============================
 
-The pin order, pin layers, sides and shapes, the supply pins and the
-routing layers are those of 1.0, and the pin-order file is unchanged. The
-positions of section 2 scale with the die, so a top built for 1.1 needs the
-new abstract. The earlier first beat shortens the lane's latency by eight
-cycles and changes nothing else at the streams: results leave in order, one
-beat a cycle while the stall is low. The longer minimum reset keeps a table
-write that the APB slave takes just after rst_n falls from taking effect
-after a short reset, which the interface specification forbids (design
-review R36); it holds for 1.0 and 1.1 too. After scan shift the lane needs
-a core reset and the rate table written again (interface specification,
-section 1).
-
-12.2 Views
-----------
-
-``make views`` builds the views of 2.0 into ``build/views/`` with the
-files and generators of section 9. Its LEF and Liberty views are committed
-at the top of ``views/``, those of 1.0 under ``views/1.0/`` and those of
-1.1 under ``views/1.1/``.
-
-12.3 Clocks and timing
-----------------------
-
-The nine macro clock pins hang on branches that the flow builds from the
-RTL's gates (lane specification, section 10.2). At SS they lie from -4.3
-to +9.2 ps of the registers' mean of 454.2 ps, and the stream registers
-within 18.5 ps of it. Setup slack is +19.9 ps at SS and hold slack +9.9 ps
-at FF (run 21).
-
-12.4 Open
----------
-
-The sign-off of run 21 failed one check: gate-level runs of the
-synthesized netlist from one random start state (run record 21,
-signoff/pending). The release bars have not been run on 2.0.
-
+The pin order, pin layers, sides and shapes and the routing layers are those
+of 1.0, and the pin-order file is unchanged. The positions scale with the
+die, so a top built for 1.0 or 1.1 needs the new abstract. The earlier first
+beat shortens the lane's latency by eight cycles and changes nothing else at
+the streams: results leave in order, one beat a cycle while the stall is
+low. The longer minimum reset keeps a table write that the APB slave takes
+just after rst_n falls from taking effect after a short reset, which the
+interface specification forbids (design review R36). It holds for 1.0 and
+1.1 too. The earlier fall of the two handshake outputs keeps any beat from
+moving on the edge where the core reset takes hold (design review R39).
+After scan shift the lane needs a core reset and the rate table written
+again (interface specification, section 1).
