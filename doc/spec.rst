@@ -882,6 +882,9 @@ test_mode. Each macro clock pin has a gate of its own (section 10) and joins
 the tree after it is built, on a branch timed to the registers' mean
 arrival. Port budgets count from the mean clock arrival,
 so the tree keeps the stream registers within 30 ps of it at every corner.
+The layout of release 2.0 misses this at SS, where three stall copies of
+u_ctrl are clocked 35.0 ps after the mean (run 23), within sign-off's limit
+of 5% of the period.
 The binding structures and their measured margins are listed in the
 following table (run 04, sign-off timing at SS).
 
