@@ -62,6 +62,8 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
                                                                                         res_ready lost its buffer
 23   2fa5405  GDS, sign-off    +23.8      0         +8.9      1        0     18,360     2.0 signed off, 29 passed; inputs
                                                                                         buffered; port registers 35.0 ps
+24   dfa7a79  Release          +23.8      0         +8.9      1        0     18,360     Clean checkout: PASS, 11 own
+                                                                                        checks; release bars 30 passed
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -83,4 +85,5 @@ gives the flat synthesis's cells with flops costed as SDFH. Run 20 built the RTL
 the flow of its commit and gives sign-off's figures of slack, clocks and
 electrical only. Runs 21 to 23 give sign-off's figures, as run 10. The
 overflow of run 23 is that of the first global route, one edge over by one
-track; the reroutes after the repairs left none.
+track; the reroutes after the repairs left none. Run 24 rebuilt the layout
+of run 23 from a clean checkout, byte for byte, and gives its figures.
