@@ -420,7 +420,9 @@ port group in the Liberty model within 3 ps of the block's own timing.
 10 Open items
 =============
 
-The layout of run 23 passed sign-off (SIGNOFF PASS, 29 checks). The items that the chip's integration must allow for are listed
+Release 2.0 is signed off: the layout of run 23 passed sign-off, and
+run 24 rebuilt it from a clean checkout of commit dfa7a79 and passed the
+release bars. The items that the chip's integration must allow for are listed
 in the following table.
 
 =================== ==================================================== ===========
