@@ -68,6 +68,16 @@ ps of the mean, which this layout misses at SS (10.6 ps at FF). In run 21
 the same registers were within 18.5 ps. The miss is listed in the README
 and the integration notes.
 
+A clock path report on the final layout with sign-off's SS extraction,
+read after the release (run 24), shows the cause. The stall copies sit on
+the free-running part of the tree, ten buffers from the clock port, and two
+of those buffers are BUFx2 cells (a level-5 buffer taking 83.6 ps and a
+level-8 buffer taking 36.2 ps), which bring the clock pin to 566.8 ps late
+arrival. The stream register u_in.beat_loaded, behind its region's clock
+gate, is reached through nine stages at 517.7 ps. Sizing up those two
+buffers of the branch, in the clock hook or as an ECO on the routed
+database, is the fix to try; it was not made.
+
 3 Own checks
 ============
 
