@@ -39,8 +39,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "pclk",

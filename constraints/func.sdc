@@ -8,7 +8,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 909  [get_ports clk]
+create_clock -name clk  -period 800  [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -103,7 +103,7 @@ set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
 # rst_n and presetn are asynchronous and reach only the asynchronous pins of
 # their two-flop synchronizers, so their delay is bounded to one core period
 # and their removal check, which the synchronizer makes safe, is not timed.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}] -comment "asynchronous resets into their synchronizers"
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}] -comment "asynchronous resets into their synchronizers"
 # Removal on the reset synchronizers is covered by their second stage.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -114,7 +114,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # APB to core: the table request enters a two-flop synchronizer, and the
 # address and data it carries stay still while the request is up, so each
 # path only needs to arrive within one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] -comment "table request synchronized, address and data held"
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] -comment "table request synchronized, address and data held"
 # APB to core: the synchronizer and the held address and data make the
 # capture edge irrelevant, so no hold check applies.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
@@ -122,6 +122,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Core to APB: the acknowledge, the status bits and the core reset enter
 # two-flop synchronizers, and the read data stays still until the
 # acknowledge is seen, so each path is bounded to one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] -comment "acknowledge and status synchronized, read data held"
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] -comment "acknowledge and status synchronized, read data held"
 # Core to APB: synchronized or held signals, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -99,6 +99,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # rst_n and presetn are asynchronous and reach only the asynchronous pins of
 # their two-flop synchronizers, which stay out of the chains, so their delay
 # is bounded to one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Removal on the reset synchronizers is covered by their second stage.
 set_false_path -hold -from [get_ports {rst_n presetn}]

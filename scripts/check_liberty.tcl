@@ -18,7 +18,7 @@ set budgets {
   apb_inputs     in  pclk 2500 0 {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}
   apb_outputs    out pclk 2500 0 {apb_prdata[*] apb_pready apb_pslverr}
 }
-set periods {clk 909 pclk 5000}
+set periods {clk 800 pclk 5000}
 
 set faults {}
 set lines {}

@@ -77,18 +77,22 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
 # ----------------------------------------------------------------------------
-# Goals of release 2.0
+# Goals of release 3.0
 # ----------------------------------------------------------------------------
 
-# Die 10% under release 1.0's 48,035 um2, and power not above release 1.1's
-# on the same workload
+# The 1.25 GHz speed grade, with the die at most 10% over release 2.0's
+# 42,364 um2 and power on the same workload at the new clock
+[[goal]]
+figure = "period_ns"
+max    = 0.800
+
 [[goal]]
 figure = "die_area_um2"
-max    = 43200
+max    = 46600
 
 [[goal]]
 figure = "power_mw"
-max    = 63
+max    = 68
 
 # ----------------------------------------------------------------------------
 # Scan, added after synthesis
