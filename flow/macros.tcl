@@ -78,12 +78,44 @@ puts [format "Macro row: %.2f um, from x = %.2f" $width $x]
 # Placement
 # ----------------------------------------------------------------------------
 
+# Vertical track positions of M3 and M5, in database units
+proc track_positions {layer_name} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  return [$grid getGridX]
+}
+set ::m3_tracks [track_positions M3]
+set ::m5_tracks [track_positions M5]
+
+# A west-facing pin edge goes on an M5 track with no M3 track inside the pin.
+# With a via track inside the 24 nm pin, the via's M4 landing reached the
+# macro's supply pins 48 nm in, and the router left shorts along the whole
+# edge of residual buffer B.
+proc pin_edge_on_track {x pin_width} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set start [expr {round($x * $dbu)}]
+  set width [expr {round($pin_width * $dbu)}]
+  foreach edge $::m5_tracks {
+    if {$edge < $start} continue
+    set last [lsearch -integer -sorted -bisect $::m3_tracks $edge]
+    set next [lindex $::m3_tracks [expr {$last + 1}]]
+    if {$next eq "" || $next > $edge + $width} {
+      return [expr {double($edge) / $dbu}]
+    }
+  }
+  utl::error FLW 902 "No track position for a macro pin edge east of $x."
+}
+
 # Tops are flush with the core's north edge, and each macro keeps its halo.
 set m4 [[ord::get_db_tech] findLayer M4]
 set track_pitch [expr {double([$m4 getPitch]) / $dbu}]
+set pin_width [expr {double([$m4 getWidth]) / $dbu}]
 foreach name $row orientation $orientations gap $gaps {
   set inst [$block findInst $name]
   set master [$inst getMaster]
+  if {$orientation eq "R0"} {
+    set x [pin_edge_on_track $x $pin_width]
+  }
   set macro_width [expr {double([$master getWidth]) / $dbu}]
   set macro_height [expr {double([$master getHeight]) / $dbu}]
   # Placement snaps the pins onto M4 tracks, which can lift the top past the
