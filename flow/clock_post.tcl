@@ -305,19 +305,59 @@ foreach entry $::macro_clock_gates {
 
   set arrival [balance_branch $gate_iterm $pin $pin_point]
   set delays [llength [delay_buffers $gate_iterm]]
-  dict set branches $gate_name [list $pin [$tap getName] $tap_arrival $shortest $delays $pin_point $gate_iterm]
+  dict set branches $gate_name [list $pin [$tap getName] $tap_arrival $shortest $delays $pin_point $gate_iterm $root_name]
   puts [format "Macro clock: %s on %s (%.1f ps, %.1f um away), branch %.1f ps at its shortest,\
     %d delay buffers, %.1f ps against %.1f" $gate_name [$tap getName] $tap_arrival \
     [dict get $distance_of $tap] $shortest $delays $arrival $target]
 }
 
 # Trunks added later load the tree nets that earlier branches hang on, so
-# every branch is balanced once more, and then held to the tolerance.
+# every branch is balanced once more, and then held to the tolerance. A
+# branch that ends late with no delay buffer left moves its trunk to the
+# nearest free net that arrives early enough to make up the difference.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 dict for {gate_name branch} $branches {
-  lassign $branch pin tap_name tap_arrival shortest delays point gate_iterm
+  lassign $branch pin tap_name tap_arrival shortest delays point gate_iterm root_name
   set arrival [balance_branch $gate_iterm $pin $point]
+  if {$arrival - $target > $tolerance && ![llength [delay_buffers $gate_iterm]]} {
+    set trunk [driver_of [$gate_iterm getNet]]
+    set needed [expr {$tap_arrival - ($arrival - $target)}]
+    set best ""
+    foreach candidate [dict get $nets_of $root_name] {
+      lassign $candidate net driver candidate_arrival
+      if {$candidate_arrival > $needed} {
+        continue
+      }
+      lassign [center [$driver getBBox]] x y
+      set distance [expr {abs(double($x) / $dbu - [lindex $point 0]) + abs(double($y) / $dbu - [lindex $point 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 913 [format "No free net arrives before %.1f ps for the late branch of %s." $needed $gate_name]
+    }
+    lassign $best tap driver tap_arrival
+    set trunk_input [$trunk findITerm A]
+    $trunk_input disconnect
+    $trunk_input connect $tap
+    move_beside $trunk [microns [center [$driver getBBox]]]
+    set tap_name [$tap getName]
+    set arrival [balance_branch $gate_iterm $pin $point]
+    puts [format "Macro clock: %s moved to %s (%.1f ps), %.1f ps against %.1f" \
+      $gate_name [$tap getName] $tap_arrival $arrival $target]
+  }
   dict set branches $gate_name [list $pin $tap_name $tap_arrival $shortest \
-    [llength [delay_buffers $gate_iterm]] $point $gate_iterm]
+    [llength [delay_buffers $gate_iterm]] $point $gate_iterm $root_name]
   if {abs($arrival - $target) > $tolerance} {
     utl::error FLW 912 [format "Branch of %s ends %+.1f ps from the mean, outside %.1f ps." \
       $gate_name [expr {$arrival - $target}] $tolerance]

@@ -103,7 +103,7 @@ proc pin_edge_on_track {x pin_width} {
       return [expr {double($edge) / $dbu}]
     }
   }
-  utl::error FLW 902 "No track position for a macro pin edge east of $x."
+  utl::error FLW 914 "No track position for a macro pin edge east of $x."
 }
 
 # Tops are flush with the core's north edge, and each macro keeps its halo.
