@@ -61,8 +61,13 @@ module thebe_cfl
   logic                  survivor_shift;
   logic                  output_load;
 
-  assign ac_group = GROUP_BITS'(cycle - 7'(GROUP_ZERO));
-  assign src_group = GROUP_BITS'(cycle - 7'(GROUP_ZERO + 1));
+  // Group selects decoded a cycle ahead, the sources one group behind the
+  // AC because the units use them a stage later
+  always_ff @(posedge clk) begin
+    ac_group <= GROUP_BITS'(cycle - 7'(GROUP_ZERO - 1));
+    src_group <= GROUP_BITS'(cycle - 7'(GROUP_ZERO));
+  end
+
   assign clear_next = GROUP_BITS'(cycle - 7'(CLEAR_DECODE)) == '0;
   assign shift_next = cycle >= 7'(SHIFT_FIRST) && cycle <= 7'(SHIFT_LAST);
   assign rerun = cycle >= 7'(RERUN);
@@ -111,8 +116,7 @@ module thebe_cfl
   logic                                entry_clear;
   logic                                entry_shift;
 
-  // Entry registers, the sources one group behind the AC because the units
-  // use them a stage later
+  // Entry registers
   always_ff @(posedge clk) begin
     entry_magnitude <= ac_magnitude;
     entry_negative <= ac_negative;
