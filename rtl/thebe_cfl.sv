@@ -29,22 +29,26 @@ module thebe_cfl
   // ==========================================================================
 
   // Pixel groups (PIXELS of 1, 2 or 4) stream through the array without a
-  // break, one group a cycle in a fixed phase. The phase puts the last
-  // survivor group in unit 0 exactly at the output load, and the scoring
-  // pass starts at the first cycle in that phase after the AC is valid. The
-  // phase comes from the low bits of the cycle, which stays right across the
+  // break, one group a cycle in a fixed phase. A group selected at cycle t
+  // has its prediction and residual in unit 0 at t + 5, and the phase puts
+  // the last survivor group there exactly at the output load. The phase
+  // comes from the low bits of the cycle, which stays right across the
   // window end because 96 is a multiple of 16.
   localparam int GROUPS       = 16 / PIXELS;
   localparam int GROUP_BITS   = $clog2(GROUPS);
   localparam int OUTPUT_LOAD  = C_SURVIVOR - 1;
-  localparam int GROUP_ZERO   = OUTPUT_LOAD - GROUPS - 3;
-  localparam int SCORE_FIRST  = C_AC_READY + (GROUP_ZERO - C_AC_READY) % GROUPS;
-  localparam int CLEAR_DECODE = SCORE_FIRST + 3;
+  localparam int GROUP_ZERO   = OUTPUT_LOAD - GROUPS - 4;
 
-  // The SSE of unit i reaches the select at SCAN_FIRST + i. At one pixel a
-  // cycle with K = 12 the survivor is known exactly when unit 0 starts its
-  // rerun, so K cannot grow past 12 there.
-  localparam int SCAN_FIRST   = SCORE_FIRST + GROUPS + 5;
+  // An SSE sums its groups in any order, so the scoring pass starts as soon
+  // as the AC is valid and need not keep the phase. Its first square
+  // reaches the SSE at the end of SCORE_FIRST + 6, with the clear.
+  localparam int SCORE_FIRST  = C_AC_READY;
+  localparam int CLEAR_DECODE = SCORE_FIRST + 4;
+
+  // The SSE of unit i reaches the select at SCAN_FIRST + i. Unit 0 must
+  // hold the survivor before the rerun's first group reaches its multiply
+  // at GROUP_ZERO + 2, which at one pixel a cycle allows K up to 24.
+  localparam int SCAN_FIRST   = SCORE_FIRST + GROUPS + 6;
   localparam int SHIFT_FIRST  = SCAN_FIRST - 2;
   localparam int SHIFT_LAST   = SCAN_FIRST + ALPHA_COUNT - 4;
   localparam int RERUN        = SCAN_FIRST + ALPHA_COUNT;
@@ -61,11 +65,11 @@ module thebe_cfl
   logic                  survivor_shift;
   logic                  output_load;
 
-  // Group selects decoded a cycle ahead, the sources one group behind the
-  // AC because the units use them a stage later
+  // Group selects decoded a cycle ahead, the sources two groups behind the
+  // AC because the units use them two stages later
   always_ff @(posedge clk) begin
     ac_group <= GROUP_BITS'(cycle - 7'(GROUP_ZERO - 1));
-    src_group <= GROUP_BITS'(cycle - 7'(GROUP_ZERO));
+    src_group <= GROUP_BITS'(cycle - 7'(GROUP_ZERO + 1));
   end
 
   assign clear_next = GROUP_BITS'(cycle - 7'(CLEAR_DECODE)) == '0;
@@ -132,6 +136,7 @@ module thebe_cfl
   logic [COLUMNS-1:0][PIXELS-1:0][14:0]             column_magnitude;
   logic [COLUMNS-1:0][PIXELS-1:0]                   column_negative;
   logic [COLUMNS-1:0][PLANES-1:0][PIXELS-1:0][9:0]  column_src;
+  logic [COLUMNS-1:0][PLANES-1:0][PIXELS-1:0][10:0] column_difference;
   logic [COLUMNS-1:0][PLANES-1:0][9:0]              column_dc;
   logic [COLUMNS-1:0]                               column_clear;
   logic [COLUMNS-1:0]                               column_shift;
@@ -141,6 +146,11 @@ module thebe_cfl
       column_magnitude[c] <= entry_magnitude;
       column_negative[c] <= entry_negative;
       column_src[c] <= entry_src;
+      for (int p = 0; p < PLANES; p++) begin
+        for (int k = 0; k < PIXELS; k++) begin
+          column_difference[c][p][k] <= {1'b0, entry_src[p][k]} - {1'b0, entry_dc[p]};
+        end
+      end
       column_dc[c] <= entry_dc;
       column_clear[c] <= entry_clear;
       column_shift[c] <= entry_shift;
@@ -187,6 +197,7 @@ module thebe_cfl
         .ac_magnitude  (column_magnitude[COLUMN]),
         .ac_negative   (column_negative[COLUMN]),
         .src           (column_src[COLUMN][p]),
+        .difference    (column_difference[COLUMN][p]),
         .dc            (column_dc[COLUMN][p]),
         .clear         (column_clear[COLUMN]),
         .shift         (column_shift[COLUMN]),

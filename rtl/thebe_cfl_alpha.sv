@@ -11,6 +11,7 @@ module thebe_cfl_alpha #(
   input  logic [PIXELS-1:0][14:0]  ac_magnitude,
   input  logic [PIXELS-1:0]        ac_negative,
   input  logic [PIXELS-1:0][9:0]   src,
+  input  logic [PIXELS-1:0][10:0]  difference,
   input  logic [9:0]               dc,
   input  logic                     clear,
   input  logic                     shift,
@@ -24,10 +25,15 @@ module thebe_cfl_alpha #(
 
   logic                          alpha_negative;
   logic [4:0]                    alpha_magnitude;
+  logic [PIXELS-1:0][16:0]       low;
+  logic [PIXELS-1:0][16:0]       low_next;
+  logic [PIXELS-1:0][16:0]       high;
+  logic [PIXELS-1:0][16:0]       high_next;
+  logic [PIXELS-1:0]             negative;
+  logic [PIXELS-1:0]             negative_next;
   logic [PIXELS-1:0][12:0]       scaled;
   logic [PIXELS-1:0][12:0]       scaled_next;
   logic [PIXELS-1:0]             subtract;
-  logic [PIXELS-1:0]             subtract_next;
   logic [PIXELS-1:0][9:0]        pred_next;
   logic [PIXELS-1:0][10:0]       residual_next;
   logic [PIXELS-1:0][19:0]       square;
@@ -42,24 +48,34 @@ module thebe_cfl_alpha #(
   end
 
   for (genvar k = 0; k < PIXELS; k++) begin : g_pixel
+    logic [2:0]         high_factor;
     logic [18:0]        product;
     logic signed [14:0] level;
+    logic signed [14:0] unclipped;
     logic               underflow;
     logic               overflow;
 
     // Round2Signed(alpha AC, 6) is the rounded magnitude |alpha| |AC| with
-    // the sign of alpha AC. Magnitudes above 16 are never scored, so bit 4
-    // alone stands for 16.
-    assign product = alpha_magnitude[4] ? {ac_magnitude[k], 4'd0} : 19'(alpha_magnitude[3:0]) * 19'(ac_magnitude[k]);
-    assign scaled_next[k] = 13'((product + 19'd32) >> 6);
-    assign subtract_next[k] = alpha_negative ^ ac_negative[k];
+    // the sign of alpha AC. The multiply takes two stages, the products of
+    // the low and the high bit pair of |alpha| first. Magnitudes above 16
+    // are never scored, so bit 4 alone stands for 16.
+    assign high_factor = alpha_magnitude[4] ? 3'd4 : {1'b0, alpha_magnitude[3:2]};
+    assign low_next[k] = 17'(alpha_magnitude[1:0]) * 17'(ac_magnitude[k]);
+    assign high_next[k] = 17'(high_factor) * 17'(ac_magnitude[k]);
+    assign negative_next[k] = alpha_negative ^ ac_negative[k];
 
-    // Add to DC and clip
+    // Sum and round
+    assign product = 19'(low[k]) + {high[k], 2'b00} + 19'd32;
+    assign scaled_next[k] = 13'(product >> 6);
+
+    // Add to DC and clip. The residual src - pred is formed beside the level
+    // from src - dc, and the clip only selects it.
     assign level = subtract[k] ? $signed({5'd0, dc}) - $signed({2'd0, scaled[k]}) : $signed({5'd0, dc}) + $signed({2'd0, scaled[k]});
+    assign unclipped = subtract[k] ? $signed(15'(signed'(difference[k]))) + $signed({2'd0, scaled[k]}) : $signed(15'(signed'(difference[k]))) - $signed({2'd0, scaled[k]});
     assign underflow = level[14];
     assign overflow = !level[14] && level[13:10] != 4'd0;
     assign pred_next[k] = underflow ? 10'd0 : overflow ? 10'd1023 : level[9:0];
-    assign residual_next[k] = {1'b0, src[k]} - {1'b0, pred_next[k]};
+    assign residual_next[k] = underflow ? {1'b0, src[k]} : overflow ? {1'b0, src[k]} - 11'd1023 : unclipped[10:0];
 
     thebe_cfl_square u_square (
       .value   (residual[k]),
@@ -68,8 +84,11 @@ module thebe_cfl_alpha #(
   end
 
   always_ff @(posedge clk) begin
+    low <= low_next;
+    high <= high_next;
+    negative <= negative_next;
     scaled <= scaled_next;
-    subtract <= subtract_next;
+    subtract <= negative;
     residual <= residual_next;
     square <= square_next;
   end
