@@ -41,14 +41,14 @@ module thebe_cfl
 
   // An SSE sums its groups in any order, so the scoring pass starts as soon
   // as the AC is valid and need not keep the phase. Its first square
-  // reaches the SSE at the end of SCORE_FIRST + 6, with the clear.
+  // reaches the SSE at the end of SCORE_FIRST + 7, with the clear.
   localparam int SCORE_FIRST  = C_AC_READY;
-  localparam int CLEAR_DECODE = SCORE_FIRST + 4;
+  localparam int CLEAR_DECODE = SCORE_FIRST + 5;
 
   // The SSE of unit i reaches the select at SCAN_FIRST + i. Unit 0 must
   // hold the survivor before the rerun's first group reaches its multiply
-  // at GROUP_ZERO + 2, which at one pixel a cycle allows K up to 24.
-  localparam int SCAN_FIRST   = SCORE_FIRST + GROUPS + 6;
+  // at GROUP_ZERO + 2, which at one pixel a cycle allows K up to 23.
+  localparam int SCAN_FIRST   = SCORE_FIRST + GROUPS + 7;
   localparam int SHIFT_FIRST  = SCAN_FIRST - 2;
   localparam int SHIFT_LAST   = SCAN_FIRST + ALPHA_COUNT - 4;
   localparam int RERUN        = SCAN_FIRST + ALPHA_COUNT;

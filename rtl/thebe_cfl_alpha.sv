@@ -78,6 +78,7 @@ module thebe_cfl_alpha #(
     assign residual_next[k] = underflow ? {1'b0, src[k]} : overflow ? {1'b0, src[k]} - 11'd1023 : unclipped[10:0];
 
     thebe_cfl_square u_square (
+      .clk     (clk),
       .value   (residual[k]),
       .square  (square_next[k])
     );

@@ -1,38 +1,34 @@
 // ----------------------------------------------------------------------------
-// thebe_cfl_square.sv  Square of an 11-bit residual, folded partial products
+// thebe_cfl_square.sv  Square of an 11-bit residual in two stages
 // ----------------------------------------------------------------------------
 
 module thebe_cfl_square (
+  input  logic        clk,
   input  logic [10:0] value,
   output logic [19:0] square
 );
 
-  logic             negative;
-  logic [9:0]       ones;
-  logic [9:0][19:0] row;
-  logic [19:0]      correction;
+  logic signed [5:0]  upper;
+  logic [4:0]         lower;
+  logic [19:0]        outer_next;
+  logic [10:0]        middle_next;
+  logic [19:0]        outer;
+  logic [10:0]        middle;
 
-  // A negative value is taken in ones' complement, so |value| = ones + 1 and
-  // the missing part of the square is added back as 2 ones + 1.
-  assign negative = value[10];
-  assign ones = value[9:0] ^ {10{negative}};
-  assign correction = negative ? 20'({ones, 1'b1}) : 20'd0;
+  // With value = 32 upper + lower, the square is upper^2 << 10, plus
+  // lower^2 in the free low bits, plus upper lower << 6. The sum is kept
+  // modulo 2^20, which holds every square of -1023 to 1023.
+  assign upper = $signed(value[10:5]);
+  assign lower = value[4:0];
+  assign outer_next = {10'(upper * upper), 10'(lower * lower)};
+  assign middle_next = 11'(upper * $signed({1'b0, lower}));
 
-  // Diagonal bit at 2i, cross products of bit i with bits above it at i + j + 1
-  for (genvar i = 0; i < 10; i++) begin : g_row
-    logic [19:0] diagonal;
-    logic [19:0] pairs;
-
-    assign diagonal = 20'(ones[i]) << (2 * i);
-    assign pairs = ones[i] ? 20'(ones >> (i + 1)) << (2 * i + 2) : 20'd0;
-    assign row[i] = diagonal | pairs;
+  always_ff @(posedge clk) begin
+    outer <= outer_next;
+    middle <= middle_next;
   end
 
-  always_comb begin
-    square = correction;
-    for (int i = 0; i < 10; i++) begin
-      square = square + row[i];
-    end
-  end
+  // Second stage
+  assign square = outer + {{3{middle[10]}}, middle, 6'd0};
 
 endmodule

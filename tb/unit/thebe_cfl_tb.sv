@@ -40,7 +40,10 @@ module thebe_cfl_tb
   int                cases;
   int                checks;
   int                held_checks;
+  int                square_checks;
   int                errors;
+  logic [10:0]       square_value;
+  logic [19:0]       square;
 
   thebe_cfl #(
     .ALPHA_COUNT  (ALPHA_COUNT),
@@ -60,6 +63,13 @@ module thebe_cfl_tb
     .cr_pred      (cr_pred),
     .cb_residual  (cb_residual),
     .cr_residual  (cr_residual)
+  );
+
+  // The squarer on its own, over every 11-bit value
+  thebe_cfl_square square_dut (
+    .clk          (clk),
+    .value        (square_value),
+    .square       (square)
   );
 
   always #5 clk = ~clk;
@@ -103,6 +113,10 @@ module thebe_cfl_tb
   endtask
 
   always @(posedge clk) begin
+    square_value <= square_value + 11'd1;
+  end
+
+  always @(posedge clk) begin
     if (cycle == 7'(WINDOW - 1)) begin
       cycle <= 7'd0;
       window <= window + 1;
@@ -129,6 +143,17 @@ module thebe_cfl_tb
     end
   endtask
 
+  // The square of the value taken on the last edge, modulo 2^20
+  always @(negedge clk) begin
+    int value;
+
+    value = int'($signed(square_value - 11'd1));
+    if (square_checks < 2048) begin
+      square_checks++;
+      compare("square", 0, value, int'(square), (value * value) % (1 << 20));
+    end
+  end
+
   always @(negedge clk) begin
     int index;
 
@@ -149,12 +174,13 @@ module thebe_cfl_tb
     end
     if (window == cases && cycle == 7'(C_SURVIVOR)) begin
       if (cases == 0 || checks != cases * WINDOW
-          || held_checks != cases * (WINDOW - C_SURVIVOR + HELD_LAST + 1) || errors != 0) begin
-        $fatal(1, "FAIL K=%0d pixels=%0d: cases %0d, cycles checked %0d and %0d, mismatches %0d",
-               ALPHA_COUNT, PIXELS, cases, checks, held_checks, errors);
+          || held_checks != cases * (WINDOW - C_SURVIVOR + HELD_LAST + 1)
+          || square_checks != 2048 || errors != 0) begin
+        $fatal(1, "FAIL K=%0d pixels=%0d: cases %0d, cycles checked %0d and %0d, squares %0d, mismatches %0d",
+               ALPHA_COUNT, PIXELS, cases, checks, held_checks, square_checks, errors);
       end
-      $display("PASS K=%0d pixels=%0d: cases %0d, cycles checked %0d and %0d, mismatches 0",
-               ALPHA_COUNT, PIXELS, cases, checks, held_checks);
+      $display("PASS K=%0d pixels=%0d: cases %0d, cycles checked %0d and %0d, squares %0d, mismatches 0",
+               ALPHA_COUNT, PIXELS, cases, checks, held_checks, square_checks);
       $finish;
     end
   end
@@ -169,7 +195,9 @@ module thebe_cfl_tb
 
     checks = 0;
     held_checks = 0;
+    square_checks = 0;
     errors = 0;
+    square_value = 11'd0;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "FAIL: no +vectors=FILE given");
     end
