@@ -35,8 +35,10 @@ module thebe_edge_cfl
 
   localparam logic [6:0] READ_SETUP   = 7'((C_SUB_READ + WINDOW - 1) % WINDOW);
   localparam logic [6:0] WRITE_SETUP  = 7'(R_SUB_WRITE - 1);
+  localparam logic [6:0] SUB_TAKE     = 7'(C_SUB_READ + 1);
   localparam logic [6:0] GROUP_SUM    = 7'(C_SUB_READ + 2);
-  localparam logic [6:0] AVERAGE      = 7'(C_SUB_READ + 3);
+  localparam logic [6:0] HALF_SUM     = 7'(C_SUB_READ + 3);
+  localparam logic [6:0] AVERAGE      = 7'(C_SUB_READ + 4);
   localparam logic [6:0] ABOVE_SUM    = 7'(C_LINE_READ + 3);
   localparam logic [6:0] LEFT_READ    = 7'd4;
   localparam logic [6:0] OUTPUT_LOAD  = 7'(C_AC_READY - 1);
@@ -71,32 +73,38 @@ module thebe_edge_cfl
   // ==========================================================================
 
   logic [15:0][11:0] sums;
-  logic [3:0][13:0]  group_sum;
-  logic [15:0]       total;
+  logic [3:0][14:0]  group_sum;
   logic [12:0]       average;
 
-  always_comb begin
-    for (int sum = 0; sum < 16; sum++) begin
-      sums[sum] = sub_read_data[16 * sum +: 12];
+  // The read data is registered before any arithmetic, because the macro's
+  // clock-to-output leaves too little of the cycle behind it
+  always_ff @(posedge clk) begin
+    if (cycle == SUB_TAKE) begin
+      for (int sum = 0; sum < 16; sum++) begin
+        sums[sum] <= sub_read_data[16 * sum +: 12];
+      end
     end
   end
 
-  assign total = 16'(group_sum[0]) + 16'(group_sum[1]) + 16'(group_sum[2]) + 16'(group_sum[3]);
-
-  // Round2 of the sum of 2 S by 4 bits equals (sum of S + 4) >> 3
+  // Sums of four, then of eight in place. Round2 of the sum of 2 S by 4 bits
+  // equals (sum of S + 4) >> 3.
   always_ff @(posedge clk) begin
     if (cycle == GROUP_SUM) begin
       for (int group = 0; group < 4; group++) begin
-        group_sum[group] <= 14'(sums[4 * group]) + 14'(sums[4 * group + 1])
-                          + 14'(sums[4 * group + 2]) + 14'(sums[4 * group + 3]);
+        group_sum[group] <= 15'(sums[4 * group]) + 15'(sums[4 * group + 1])
+                          + 15'(sums[4 * group + 2]) + 15'(sums[4 * group + 3]);
       end
     end
+    if (cycle == HALF_SUM) begin
+      group_sum[0] <= group_sum[0] + group_sum[1];
+      group_sum[1] <= group_sum[2] + group_sum[3];
+    end
     if (cycle == AVERAGE) begin
-      average <= 13'((total + 16'd4) >> 3);
+      average <= 13'((16'(group_sum[0]) + 16'(group_sum[1]) + 16'd4) >> 3);
     end
   end
 
-  // The macro keeps the read data until C 0 of the next window
+  // The sums hold until C 1 of the next window
   always_ff @(posedge clk) begin
     if (cycle == OUTPUT_LOAD) begin
       for (int sum = 0; sum < 16; sum++) begin
