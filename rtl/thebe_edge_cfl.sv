@@ -39,7 +39,7 @@ module thebe_edge_cfl
   localparam logic [6:0] GROUP_SUM    = 7'(C_SUB_READ + 2);
   localparam logic [6:0] HALF_SUM     = 7'(C_SUB_READ + 3);
   localparam logic [6:0] AVERAGE      = 7'(C_SUB_READ + 4);
-  localparam logic [6:0] ABOVE_SUM    = 7'(C_LINE_READ + 3);
+  localparam logic [6:0] ABOVE_SUM    = 7'(C_LINE_READ + 4);
   localparam logic [6:0] LEFT_READ    = 7'd4;
   localparam logic [6:0] OUTPUT_LOAD  = 7'(C_AC_READY - 1);
 

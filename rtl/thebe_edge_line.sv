@@ -65,6 +65,7 @@ module thebe_edge_line
   localparam logic [6:0] C_SECOND_SETUP = 7'(C_LINE_READ);
   localparam logic [6:0] C_FIRST_TAKE   = 7'(C_LINE_READ + 1);
   localparam logic [6:0] C_SECOND_TAKE  = 7'(C_LINE_READ + 2);
+  localparam logic [6:0] C_LANE_SELECT  = 7'(C_LINE_READ + 3);
   localparam logic [6:0] O_FIRST_SETUP  = 7'(O_LINE_READ - 1);
   localparam logic [6:0] O_SECOND_SETUP = 7'(O_LINE_READ);
   localparam logic [6:0] O_FIRST_TAKE   = 7'(O_LINE_READ + 1);
@@ -308,6 +309,14 @@ module thebe_edge_line
         cb_lanes[9:5] <= cb_read_data[49:0];
         cr_lanes[9:5] <= cr_read_data[49:0];
       end
+      // The block's four pixels move to lanes 0 to 3, a cycle before the DC
+      // sums read them. Stage O reads both words again before its merge.
+      C_LANE_SELECT: begin
+        for (int pixel = 0; pixel < 4; pixel++) begin
+          cb_lanes[pixel] <= cb_lanes[32'(start_c) + pixel];
+          cr_lanes[pixel] <= cr_lanes[32'(start_c) + pixel];
+        end
+      end
       O_MERGE: begin
         cb_lanes <= cb_merged;
         cr_lanes <= cr_merged;
@@ -324,12 +333,8 @@ module thebe_edge_line
   assign cb_write_data = {14'd0, cb_lanes[4:0]};
   assign cr_write_data = {14'd0, cr_lanes[4:0]};
 
-  // Pixels 4x to 4x + 3, valid from C 3 to O 45
-  always_comb begin
-    for (int pixel = 0; pixel < 4; pixel++) begin
-      line_cb[pixel] = cb_lanes[32'(start_c) + pixel];
-      line_cr[pixel] = cr_lanes[32'(start_c) + pixel];
-    end
-  end
+  // Pixels 4x to 4x + 3, valid from C 4 to O 45
+  assign line_cb = cb_lanes[3:0];
+  assign line_cr = cr_lanes[3:0];
 
 endmodule
