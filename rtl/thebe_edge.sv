@@ -46,6 +46,7 @@ module thebe_edge
   localparam logic [6:0] P_OUTPUT_LOAD   = 7'(P_NB_READY - 1);
   localparam logic [6:0] R_STORE_WRITE   = 7'(R_SUB_WRITE);
   localparam logic [6:0] O_STORE_WRITE   = 7'd50;
+  localparam logic [6:0] O_RIGHT_PAIRS   = 7'(O_STORE_WRITE - 1);
 
   // ==========================================================================
   // Scoreboard
@@ -192,8 +193,8 @@ module thebe_edge
   logic [7:0][9:0]      store_corner;
   logic [7:0][11:0]     store_cb_sum;
   logic [7:0][11:0]     store_cr_sum;
-  logic [11:0]          right_cb_sum;
-  logic [11:0]          right_cr_sum;
+  logic [1:0][10:0]     right_cb_pairs;
+  logic [1:0][10:0]     right_cr_pairs;
   logic [2:0]           entry_p;
   logic [2:0]           entry_r;
   logic [2:0]           entry_c;
@@ -204,8 +205,16 @@ module thebe_edge
   assign entry_c = block_y[C][2:0];
   assign entry_o = block_y[O][2:0];
 
-  assign right_cb_sum = 12'(cb_right[0]) + 12'(cb_right[1]) + 12'(cb_right[2]) + 12'(cb_right[3]);
-  assign right_cr_sum = 12'(cr_right[0]) + 12'(cr_right[1]) + 12'(cr_right[2]) + 12'(cr_right[3]);
+  // The right columns come from the reconstruction, across the block, and
+  // are summed in pairs a cycle before the store write
+  always_ff @(posedge clk) begin
+    if (cycle == O_RIGHT_PAIRS) begin
+      right_cb_pairs[0] <= 11'(cb_right[0]) + 11'(cb_right[1]);
+      right_cb_pairs[1] <= 11'(cb_right[2]) + 11'(cb_right[3]);
+      right_cr_pairs[0] <= 11'(cr_right[0]) + 11'(cr_right[1]);
+      right_cr_pairs[1] <= 11'(cr_right[2]) + 11'(cr_right[3]);
+    end
+  end
 
   // The corner for the next block of the row is the raw line-buffer pixel
   // at 8x + 7, taken before this block's bottom row replaces it.
@@ -217,8 +226,8 @@ module thebe_edge
       store_luma[entry_r] <= luma_right;
     end
     if (cycle == O_STORE_WRITE && stage_valid[O]) begin
-      store_cb_sum[entry_o] <= right_cb_sum;
-      store_cr_sum[entry_o] <= right_cr_sum;
+      store_cb_sum[entry_o] <= 12'(right_cb_pairs[0]) + 12'(right_cb_pairs[1]);
+      store_cr_sum[entry_o] <= 12'(right_cr_pairs[0]) + 12'(right_cr_pairs[1]);
     end
   end
 
