@@ -54,6 +54,7 @@ module thebe_edge_line
   localparam logic [6:0] P_THIRD_SETUP  = 7'(P_LINE_READ);
   localparam logic [6:0] P_FIRST_TAKE   = 7'(P_LINE_READ + 1);
   localparam logic [6:0] P_THIRD_TAKE   = 7'(P_LINE_READ + 2);
+  localparam logic [6:0] P_LANE_SELECT  = 7'(P_LINE_READ + 3);
   localparam logic [6:0] R_FIRST_SETUP  = 7'(R_LINE_READ - 1);
   localparam logic [6:0] R_THIRD_SETUP  = 7'(R_LINE_READ);
   localparam logic [6:0] R_FIRST_TAKE   = 7'(R_LINE_READ + 1);
@@ -188,6 +189,13 @@ module thebe_edge_line
       P_THIRD_TAKE, R_THIRD_TAKE: begin
         luma_lanes[14:10] <= luma_even ? y0_lanes : y1_lanes;
       end
+      // The block's eight pixels move to lanes 0 to 7 long before the
+      // neighbours are loaded. Stage R reads all three words again.
+      P_LANE_SELECT: begin
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          luma_lanes[pixel] <= luma_lanes[32'(start_p) + pixel];
+        end
+      end
       R_MERGE: begin
         luma_lanes <= luma_merged;
       end
@@ -204,12 +212,8 @@ module thebe_edge_line
   assign y0_write_data = {14'd0, even_r ? luma_lanes[4:0] : luma_lanes[9:5]};
   assign y1_write_data = {14'd0, even_r ? luma_lanes[9:5] : luma_lanes[4:0]};
 
-  // Pixels 8x to 8x + 7, valid from P 3 to R 61
-  always_comb begin
-    for (int pixel = 0; pixel < 8; pixel++) begin
-      line_luma[pixel] = luma_lanes[32'(start_p) + pixel];
-    end
-  end
+  // Pixels 8x to 8x + 7, valid from P 4 to R 61
+  assign line_luma = luma_lanes[7:0];
 
   // Pixel 8x + 7 in P 2, where word w + 2 is still on the macro output
   assign luma_live[9:0]   = luma_lanes[9:0];
