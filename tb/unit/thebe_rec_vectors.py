@@ -85,6 +85,51 @@ VARIANTS = {"negative bound": negative_bound_off, "positive bound": positive_bou
 
 
 # ============================================================================
+# Row clip, lane specification section 5.8
+# ============================================================================
+
+# A row result one past a bound of the 16-bit row clip, which a bound one
+# off would let through and a 16-bit register would then wrap
+ROW_PAST = {"row positive bound": (32768, -32768), "row negative bound": (-32769, 32767)}
+
+
+def row_clipped(value, variant):
+    past, wrapped = ROW_PAST.get(variant, (None, None))
+    return wrapped if value == past else model.clip_signed(value, 16)
+
+
+def inverse_transform(block, variant=None):
+    """The reference model's inverse transform, with the row clip of the
+    variant."""
+    size = len(block)
+    transform = model.inverse_dct8 if size == 8 else model.inverse_dct4
+    row_shift = 1 if size == 8 else 0
+    rows = []
+    for i in range(size):
+        values = transform([model.clip_signed(value, 18) for value in block[i]], 18)
+        rows.append([row_clipped(model.round2(value, row_shift), variant) for value in values])
+    result = [[0] * size for _ in range(size)]
+    for j in range(size):
+        column = transform([rows[i][j] for i in range(size)], 16)
+        for i in range(size):
+            result[i][j] = model.round2(column[i], 4)
+    return result
+
+
+def row_past_value(size, past):
+    """A dequantized value that, alone in its row, makes every row result
+    before the clip equal to past."""
+    row_shift = 1 if size == 8 else 0
+    transform = model.inverse_dct8 if size == 8 else model.inverse_dct4
+    start = (past << (12 + row_shift)) // 2896
+    for value in range(start - 64, start + 64):
+        results = transform([value] + [0] * (size - 1), 18)
+        if all(model.round2(result, row_shift) == past for result in results):
+            return value
+    sys.exit("no %dx%d row value reaches %d" % (size, size, past))
+
+
+# ============================================================================
 # Stimulus
 # ============================================================================
 
@@ -213,14 +258,17 @@ PIXEL_KINDS = ["random", "extreme", "zero", "full"]
 CLIP_JOBS = 2
 
 
-def reconstruct(levels, dc_step, ac_step, pred, size, formula=dequantize_formula):
+def reconstruct(levels, dc_step, ac_step, pred, size, formula=dequantize_formula, variant=None):
     values = dequantized(levels, dc_step, ac_step, formula)
     block = [[values[size * i + j] for j in range(size)] for i in range(size)]
-    residual = model.inverse_transform(block)
+    residual = inverse_transform(block, variant) if variant else model.inverse_transform(block)
     return [model.clip1(pred[size * i + j] + residual[i][j]) for i in range(size) for j in range(size)]
 
 
 def shows(levels, dc_step, ac_step, pred, size, variant):
+    if variant in ROW_PAST:
+        return reconstruct(levels, dc_step, ac_step, pred, size) \
+            != reconstruct(levels, dc_step, ac_step, pred, size, variant=variant)
     return reconstruct(levels, dc_step, ac_step, pred, size) \
         != reconstruct(levels, dc_step, ac_step, pred, size, VARIANTS[variant])
 
@@ -278,6 +326,45 @@ def clip_job(variant, plane, chooser):
     return job
 
 
+def row_past_block(size, variant, chooser):
+    """Levels with one row whose results all lie one past a bound of the row
+    clip, the value split into a level and a step, and small levels in
+    other rows."""
+    count = size * size
+    value = row_past_value(size, ROW_PAST[variant][0])
+    steps = [step for step in range(1, 65536) if value % step == 0 and abs(value) // step <= LEVEL_MAX]
+    for _ in range(20000):
+        row = chooser.randrange(size)
+        step = chooser.choice(steps)
+        other_step = chooser.randint(1, 400)
+        dc_step, ac_step = (step, other_step) if row == 0 else (other_step, step)
+        levels = [0] * count
+        levels[size * row] = value // step
+        for _ in range(chooser.randrange(4)):
+            index = chooser.randrange(count)
+            if index // size != row:
+                levels[index] = chooser.randint(-3, 3)
+        pred = pixel_block("middle", count, chooser)
+        if shows(levels, dc_step, ac_step, pred, size, variant):
+            return levels, dc_step, ac_step, pred
+    sys.exit("no %dx%d job found on which the %s shows" % (size, size, variant))
+
+
+def row_past_job(variant, plane, chooser):
+    """A job whose luma block, or one chroma plane, has a row one past a
+    bound of the row clip."""
+    job = random_job(len(LEVEL_KINDS) * len(PIXEL_KINDS), chooser)
+    if plane == "luma":
+        job["levels"], job["dc_step"], job["ac_step"], job["pred"] = row_past_block(8, variant, chooser)
+    else:
+        levels, dc_step, ac_step, pred = row_past_block(4, variant, chooser)
+        job[plane + "_levels"], job[plane + "_pred"] = levels, pred
+        job["chroma_dc_step"], job["chroma_ac_step"] = dc_step, ac_step
+        other = "cr" if plane == "cb" else "cb"
+        job[other + "_levels"] = [chooser.randint(-40, 40) for _ in range(16)]
+    return job
+
+
 def make_jobs(count, chooser):
     jobs = [random_job(index, chooser) for index in range(len(LEVEL_KINDS) * len(PIXEL_KINDS))]
     for variant in VARIANTS:
@@ -286,6 +373,11 @@ def make_jobs(count, chooser):
                 jobs.append(clip_job(variant, plane, chooser))
     while len(jobs) < count:
         jobs.append(random_job(len(jobs), chooser))
+    # Drawn after the others, which they leave as they were
+    for variant in ROW_PAST:
+        for plane in ("luma", "cb", "cr"):
+            for _ in range(CLIP_JOBS):
+                jobs.append(row_past_job(variant, plane, chooser))
     return jobs
 
 
@@ -295,7 +387,7 @@ def make_jobs(count, chooser):
 
 COVERAGE = {"negative bound": 0, "positive bound": 0, "wrapped": 0, "wrapped to zero": 0,
             "negative wrapped to zero": 0}
-SHOWN = {variant: 0 for variant in VARIANTS}
+SHOWN = {variant: 0 for variant in list(VARIANTS) + list(ROW_PAST)}
 
 
 def check_model(levels, dc_step, ac_step, size):
@@ -316,7 +408,7 @@ def check_model(levels, dc_step, ac_step, size):
 
 def expected_block(levels, dc_step, ac_step, pred, size):
     check_model(levels, dc_step, ac_step, size)
-    for variant in VARIANTS:
+    for variant in SHOWN:
         SHOWN[variant] += shows(levels, dc_step, ac_step, pred, size, variant)
     return reconstruct(levels, dc_step, ac_step, pred, size)
 
@@ -412,7 +504,7 @@ def main():
     write_words(os.path.join(arguments.output, "thebe_rec_chroma_out.hex"), [chroma_expected(result) for result in results], 480)
     print("%d jobs written to %s" % (len(jobs), arguments.output))
     print("dequantized values: " + ", ".join("%s %d" % item for item in COVERAGE.items()))
-    print("blocks whose pixels show a dequantizer fault: "
+    print("blocks whose pixels show a dequantizer or row clip fault: "
           + ", ".join("%s %d" % item for item in SHOWN.items()))
 
 
