@@ -165,8 +165,7 @@ module thebe_rec
   // ---------------------------------------------------------------------------
 
   // Eight lanes take one luma row a cycle at R 20 to 27 or two chroma rows
-  // at O 28 to 31, and multiply in the next cycle. Only lane 0 of the first
-  // row takes the DC step.
+  // at O 28 to 31. Only lane 0 of the first row takes the DC step.
   logic             dequant_chroma;
   logic [2:0]       dequant_row;
   logic             dequant_plane;
@@ -177,8 +176,6 @@ module thebe_rec
   logic [7:0][15:0] dequant_level;
   logic [15:0]      dequant_first_step;
   logic [15:0]      dequant_step;
-  logic [7:0][23:0] dequant_product;
-  logic [7:0]       dequant_negative;
 
   assign dequant_chroma = chroma_dequant_offset < 7'd4;
   assign dequant_row    = luma_dequant_offset[2:0];
@@ -204,18 +201,37 @@ module thebe_rec
     dequant_step       <= ac_step;
   end
 
+  // The multiply takes two cycles. The next cycle registers the partial
+  // products of step bits 4 to 0, 9 to 5 and 15 to 10, each only as wide as
+  // the low 24 bits of the product need. Their sum and the clip are formed
+  // on the way into the inverse transforms.
+  logic [7:0][15:0] lane_step;
+  logic [7:0][20:0] dequant_low;
+  logic [7:0][18:0] dequant_middle;
+  logic [7:0][13:0] dequant_high;
+  logic [7:0]       dequant_negative;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_step[lane] = (lane == 0) ? dequant_first_step : dequant_step;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      dequant_product[lane]  <= 24'($signed(dequant_level[lane])
-                                    * $signed({1'b0, (lane == 0) ? dequant_first_step : dequant_step}));
+      dequant_low[lane]      <= 21'($signed(dequant_level[lane]) * $signed({1'b0, lane_step[lane][4:0]}));
+      dequant_middle[lane]   <= 19'($signed(dequant_level[lane]) * $signed({1'b0, lane_step[lane][9:5]}));
+      dequant_high[lane]     <= 14'($signed(dequant_level[lane]) * $signed({1'b0, lane_step[lane][15:10]}));
       dequant_negative[lane] <= dequant_level[lane][15];
     end
   end
 
+  logic [7:0][23:0] dequant_product;
   logic [7:0][17:0] dequantized;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
+      dequant_product[lane] = 24'($signed(dequant_low[lane])) + {dequant_middle[lane], 5'b0} + {dequant_high[lane], 10'b0};
       dequantized[lane] = dequantize(dequant_product[lane], dequant_negative[lane]);
     end
   end
