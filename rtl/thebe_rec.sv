@@ -67,44 +67,43 @@ module thebe_rec
   localparam int CARRY          = WINDOW - 1;
 
   // Stage O chroma, two vectors a cycle in the order Cb rows, Cr rows, Cb
-  // columns and Cr columns. The chroma rows use the dequantizers after the
-  // last luma row, so CHROMA_DEQUANT must not come before LUMA_DEQUANT + 8.
-  localparam int CHROMA_DEQUANT  = O_DECISION;
-  localparam int CHROMA_ISSUE    = CHROMA_DEQUANT + 2;
-  localparam int CHROMA_HADAMARD = CHROMA_ISSUE + 2;
-  localparam int CHROMA_FINAL    = CHROMA_ISSUE + 3;
-  localparam int CHROMA_LOAD     = O_EDGE_READY - 1;
+  // columns and Cr columns. Rows reach the buffers two cycles after issue
+  // and columns are final three cycles after issue. The chroma rows use the
+  // dequantizers after the last luma row, so CHROMA_DEQUANT must not come
+  // before LUMA_DEQUANT + 8.
+  localparam int CHROMA_DEQUANT = O_DECISION;
+  localparam int CHROMA_ISSUE   = CHROMA_DEQUANT + 2;
+  localparam int CHROMA_ROWS    = CHROMA_ISSUE + 2;
+  localparam int CHROMA_FINAL   = CHROMA_ISSUE + 7;
+  localparam int CHROMA_LOAD    = O_EDGE_READY - 1;
 
-  // Offsets into the schedule
+  // Offsets into the schedule. Those that select or enable wide register
+  // banks are taken a cycle early and registered.
   logic [6:0] luma_dequant_offset;
   logic [6:0] chroma_dequant_offset;
   logic [6:0] read_a_offset;
   logic [6:0] read_b_offset;
-  logic [6:0] capture_a_offset;
-  logic [6:0] capture_b_offset;
   logic [6:0] row_issue_offset;
   logic [2:0] column_issue_offset;
   logic [6:0] row_final_offset;
   logic [6:0] column_final_offset;
   logic [2:0] pred_offset;
   logic [2:0] chroma_issue_offset;
-  logic [6:0] chroma_hadamard_offset;
+  logic [6:0] chroma_rows_offset;
   logic [6:0] chroma_final_offset;
 
-  assign luma_dequant_offset    = cycle - 7'(LUMA_DEQUANT);
-  assign chroma_dequant_offset  = cycle - 7'(CHROMA_DEQUANT);
-  assign read_a_offset          = cycle - 7'(R_SOURCE_READ - 1);
-  assign read_b_offset          = cycle - 7'(R_SOURCE_READ);
-  assign capture_a_offset       = cycle - 7'(R_SOURCE_READ + 1);
-  assign capture_b_offset       = cycle - 7'(R_SOURCE_READ + 2);
-  assign row_issue_offset       = cycle - 7'(ROW_ISSUE);
-  assign column_issue_offset    = 3'(cycle - 7'(COLUMN_ISSUE));
-  assign row_final_offset       = cycle - 7'(ROW_FINAL);
-  assign column_final_offset    = cycle - 7'(COLUMN_FINAL);
-  assign pred_offset            = 3'(cycle - 7'(PRED_LOAD));
-  assign chroma_issue_offset    = 3'(cycle - 7'(CHROMA_ISSUE));
-  assign chroma_hadamard_offset = cycle - 7'(CHROMA_HADAMARD);
-  assign chroma_final_offset    = cycle - 7'(CHROMA_FINAL);
+  assign luma_dequant_offset   = cycle - 7'(LUMA_DEQUANT);
+  assign chroma_dequant_offset = cycle - 7'(CHROMA_DEQUANT);
+  assign read_a_offset         = cycle - 7'(R_SOURCE_READ - 1);
+  assign read_b_offset         = cycle - 7'(R_SOURCE_READ);
+  assign row_issue_offset      = cycle - 7'(ROW_ISSUE - 1);
+  assign column_issue_offset   = 3'(cycle - 7'(COLUMN_ISSUE - 1));
+  assign row_final_offset      = cycle - 7'(ROW_FINAL - 1);
+  assign column_final_offset   = cycle - 7'(COLUMN_FINAL - 1);
+  assign pred_offset           = 3'(cycle - 7'(PRED_LOAD));
+  assign chroma_issue_offset   = 3'(cycle - 7'(CHROMA_ISSUE - 1));
+  assign chroma_rows_offset    = cycle - 7'(CHROMA_ROWS - 1);
+  assign chroma_final_offset   = cycle - 7'(CHROMA_FINAL - 1);
 
   // ---------------------------------------------------------------------------
   // Arithmetic
@@ -244,8 +243,10 @@ module thebe_rec
   // R 6 + 2p, then patch p of the winner 16 cycles later. The winner reads
   // follow the source reads without a gap, so R_SOURCE_READ must stay
   // R_WINNER_READ - 16.
-  logic       read_a_winner;
-  logic       read_b_winner;
+  logic read_a_winner;
+  logic read_b_winner;
+  logic request_a_winner;
+  logic request_b_winner;
 
   assign read_a_winner = read_a_offset[4];
   assign read_b_winner = read_b_offset[4];
@@ -253,46 +254,49 @@ module thebe_rec
   always_ff @(posedge clk) begin
     resid_a_read <= read_a_offset < 7'd32 && !read_a_offset[0];
     resid_a_address <= {slot, read_a_winner ? best_mode : 3'(SOURCE_MODE), read_a_offset[3:1]};
+    request_a_winner <= read_a_winner;
     resid_b_read <= read_b_offset < 7'd32 && !read_b_offset[0];
     resid_b_address <= {slot, read_b_winner ? best_mode : 3'(SOURCE_MODE), read_b_offset[3:1]};
+    request_b_winner <= read_b_winner;
   end
 
   // Read data is taken in its first cycle, because the forward path reads the
   // same macro in the next one. The array takes the source, and each winner
   // word turns its entries into the prediction, source minus residual. Only
   // the low ten bits are kept, since the prediction is a 10-bit value and
-  // therefore exact modulo 1024.
-  logic       capture_a;
-  logic       capture_b;
+  // therefore exact modulo 1024. The capture enables are decoded from the
+  // request registers, one for each patch.
+  logic [7:0] capture_a;
+  logic [7:0] capture_b;
   logic       capture_a_winner;
   logic       capture_b_winner;
-  logic [2:0] capture_a_patch;
-  logic [2:0] capture_b_patch;
-  logic [5:0] capture_a_entry;
-  logic [5:0] capture_b_entry;
 
-  assign capture_a        = capture_a_offset < 7'd32 && !capture_a_offset[0];
-  assign capture_b        = capture_b_offset < 7'd32 && !capture_b_offset[0];
-  assign capture_a_winner = capture_a_offset[4];
-  assign capture_b_winner = capture_b_offset[4];
-  assign capture_a_patch  = capture_a_offset[3:1];
-  assign capture_b_patch  = capture_b_offset[3:1];
-  assign capture_a_entry  = {capture_a_patch[2:1], 1'b0, capture_a_patch[0], 2'b00};
-  assign capture_b_entry  = {capture_b_patch[2:1], 1'b1, capture_b_patch[0], 2'b00};
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      capture_a[p] <= resid_a_read && resid_a_address[2:0] == 3'(p);
+      capture_b[p] <= resid_b_read && resid_b_address[2:0] == 3'(p);
+    end
+    capture_a_winner <= request_a_winner;
+    capture_b_winner <= request_b_winner;
+  end
 
+  // Patch p holds columns 4(p mod 2) to 4(p mod 2) + 3 of row 2(p div 2) in
+  // macro A and of the row below in macro B
   logic [63:0][9:0] prediction;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (capture_a) begin
-        prediction[capture_a_entry + 6'(k)] <= capture_a_winner
-          ? prediction[capture_a_entry + 6'(k)] - resid_a_data[16*k +: 10]
-          : resid_a_data[16*k +: 10];
-      end
-      if (capture_b) begin
-        prediction[capture_b_entry + 6'(k)] <= capture_b_winner
-          ? prediction[capture_b_entry + 6'(k)] - resid_b_data[16*k +: 10]
-          : resid_b_data[16*k +: 10];
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (capture_a[p]) begin
+          prediction[16*(p/2) + 4*(p%2) + k] <= capture_a_winner
+            ? prediction[16*(p/2) + 4*(p%2) + k] - resid_a_data[16*k +: 10]
+            : resid_a_data[16*k +: 10];
+        end
+        if (capture_b[p]) begin
+          prediction[16*(p/2) + 8 + 4*(p%2) + k] <= capture_b_winner
+            ? prediction[16*(p/2) + 8 + 4*(p%2) + k] - resid_b_data[16*k +: 10]
+            : resid_b_data[16*k +: 10];
+        end
       end
     end
   end
@@ -322,8 +326,10 @@ module thebe_rec
   logic [2:0]       luma_column;
   logic [7:0][17:0] luma_input;
 
-  assign luma_rows   = row_issue_offset < 7'd8;
-  assign luma_column = column_issue_offset;
+  always_ff @(posedge clk) begin
+    luma_rows   <= row_issue_offset < 7'd8;
+    luma_column <= column_issue_offset;
+  end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -352,23 +358,25 @@ module thebe_rec
   end
 
   // Final rank, row scaling or reconstruction, into the buffer
-  logic       row_final;
-  logic       column_final;
-  logic [2:0] final_row;
-  logic [2:0] final_column;
-
-  assign row_final    = row_final_offset < 7'd8;
-  assign column_final = column_final_offset < 7'd8;
-  assign final_row    = row_final_offset[2:0];
-  assign final_column = column_final_offset[2:0];
+  logic [7:0] row_final;
+  logic [7:0] column_final;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (row_final) begin
-        luma_transpose[8*int'(final_row) + i] <= scale_row(luma_result[i]);
-      end
-      if (column_final) begin
-        luma_transpose[8*i + int'(final_column)] <= {6'b0, reconstruct(luma_result[i], luma_pred[i])};
+    for (int j = 0; j < 8; j++) begin
+      row_final[j]    <= row_final_offset == 7'(j);
+      column_final[j] <= column_final_offset == 7'(j);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (row_final[j]) begin
+          luma_transpose[8*j + i] <= scale_row(luma_result[i]);
+        end
+        if (column_final[j]) begin
+          luma_transpose[8*i + j] <= {6'b0, reconstruct(luma_result[i], luma_pred[i])};
+        end
       end
     end
   end
@@ -377,8 +385,14 @@ module thebe_rec
   // Luma edges
   // ---------------------------------------------------------------------------
 
+  logic edge_load;
+
   always_ff @(posedge clk) begin
-    if (cycle == 7'(LUMA_EDGE_LOAD)) begin
+    edge_load <= cycle == 7'(LUMA_EDGE_LOAD - 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (edge_load) begin
       for (int i = 0; i < 8; i++) begin
         luma_bottom[i] <= luma_transpose[56 + i][9:0];
         luma_right[i] <= luma_transpose[8*i + 7][9:0];
@@ -410,11 +424,13 @@ module thebe_rec
   logic [63:0][9:0]  carried_recon;
   logic              luma_carry;
   logic              stage_o_carry;
+  logic              recon_carry;
 
   // Decoded a cycle ahead, because they enable the clocks of whole sets
   always_ff @(posedge clk) begin
     luma_carry    <= cycle == 7'(R_LUMA_CARRY - 1);
     stage_o_carry <= cycle == 7'(C_LUMA_CARRY - 1);
+    recon_carry   <= cycle == 7'(CARRY - 1);
   end
 
   always_ff @(posedge clk) begin
@@ -435,7 +451,7 @@ module thebe_rec
   end
 
   always_ff @(posedge clk) begin
-    if (cycle == 7'(CARRY)) begin
+    if (recon_carry) begin
       for (int i = 0; i < 64; i++) begin
         carried_recon[i] <= luma_transpose[i][9:0];
       end
@@ -457,9 +473,11 @@ module thebe_rec
   logic [3:0][17:0] first_input;
   logic [3:0][17:0] second_input;
 
-  assign chroma_columns = chroma_issue_offset[2];
-  assign chroma_plane   = chroma_issue_offset[1];
-  assign chroma_pair    = {chroma_issue_offset[0], 1'b0};
+  always_ff @(posedge clk) begin
+    chroma_columns <= chroma_issue_offset[2];
+    chroma_plane   <= chroma_issue_offset[1];
+    chroma_pair    <= {chroma_issue_offset[0], 1'b0};
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -496,14 +514,6 @@ module thebe_rec
   );
 
   // Row results go straight into the buffers, column results wait a cycle
-  logic       hadamard_rows;
-  logic       hadamard_plane;
-  logic [1:0] hadamard_pair;
-
-  assign hadamard_rows  = chroma_hadamard_offset < 7'd4;
-  assign hadamard_plane = chroma_hadamard_offset[1];
-  assign hadamard_pair  = {chroma_hadamard_offset[0], 1'b0};
-
   narrow_t [3:0] first_result;
   narrow_t [3:0] second_result;
 
@@ -512,32 +522,42 @@ module thebe_rec
     second_result <= second_output;
   end
 
-  // Final rank, reconstruction into the buffers
-  logic       chroma_final;
-  logic       final_plane;
-  logic [1:0] final_pair;
-
-  assign chroma_final = chroma_final_offset >= 7'd4 && chroma_final_offset < 7'd8;
-  assign final_plane  = chroma_final_offset[1];
-  assign final_pair   = {chroma_final_offset[0], 1'b0};
+  // Row results, then the final rank of the columns, reconstruction into
+  // the buffers. Each enable covers one pair of rows or columns of one
+  // plane.
+  logic [1:0] cb_rows;
+  logic [1:0] cr_rows;
+  logic [1:0] cb_final;
+  logic [1:0] cr_final;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (hadamard_rows && !hadamard_plane) begin
-        cb_transpose[4*int'(hadamard_pair) + i] <= first_output[i];
-        cb_transpose[4*int'(hadamard_pair) + 4 + i] <= second_output[i];
-      end
-      if (hadamard_rows && hadamard_plane) begin
-        cr_transpose[4*int'(hadamard_pair) + i] <= first_output[i];
-        cr_transpose[4*int'(hadamard_pair) + 4 + i] <= second_output[i];
-      end
-      if (chroma_final && !final_plane) begin
-        cb_transpose[4*i + int'(final_pair)] <= {6'b0, reconstruct(clamped_t'(first_result[i]), cb_pred[4*i + int'(final_pair)])};
-        cb_transpose[4*i + int'(final_pair) + 1] <= {6'b0, reconstruct(clamped_t'(second_result[i]), cb_pred[4*i + int'(final_pair) + 1])};
-      end
-      if (chroma_final && final_plane) begin
-        cr_transpose[4*i + int'(final_pair)] <= {6'b0, reconstruct(clamped_t'(first_result[i]), cr_pred[4*i + int'(final_pair)])};
-        cr_transpose[4*i + int'(final_pair) + 1] <= {6'b0, reconstruct(clamped_t'(second_result[i]), cr_pred[4*i + int'(final_pair) + 1])};
+    for (int pair = 0; pair < 2; pair++) begin
+      cb_rows[pair]  <= chroma_rows_offset == 7'(pair);
+      cr_rows[pair]  <= chroma_rows_offset == 7'(2 + pair);
+      cb_final[pair] <= chroma_final_offset == 7'(pair);
+      cr_final[pair] <= chroma_final_offset == 7'(2 + pair);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (cb_rows[pair]) begin
+          cb_transpose[8*pair + i] <= first_output[i];
+          cb_transpose[8*pair + 4 + i] <= second_output[i];
+        end
+        if (cr_rows[pair]) begin
+          cr_transpose[8*pair + i] <= first_output[i];
+          cr_transpose[8*pair + 4 + i] <= second_output[i];
+        end
+        if (cb_final[pair]) begin
+          cb_transpose[4*i + 2*pair] <= {6'b0, reconstruct(clamped_t'(first_result[i]), cb_pred[4*i + 2*pair])};
+          cb_transpose[4*i + 2*pair + 1] <= {6'b0, reconstruct(clamped_t'(second_result[i]), cb_pred[4*i + 2*pair + 1])};
+        end
+        if (cr_final[pair]) begin
+          cr_transpose[4*i + 2*pair] <= {6'b0, reconstruct(clamped_t'(first_result[i]), cr_pred[4*i + 2*pair])};
+          cr_transpose[4*i + 2*pair + 1] <= {6'b0, reconstruct(clamped_t'(second_result[i]), cr_pred[4*i + 2*pair + 1])};
+        end
       end
     end
   end
@@ -546,8 +566,14 @@ module thebe_rec
   // Chroma reconstruction and edges
   // ---------------------------------------------------------------------------
 
+  logic chroma_load;
+
   always_ff @(posedge clk) begin
-    if (cycle == 7'(CHROMA_LOAD)) begin
+    chroma_load <= cycle == 7'(CHROMA_LOAD - 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (chroma_load) begin
       for (int i = 0; i < 16; i++) begin
         o_cb_recon[i] <= cb_transpose[i][9:0];
         o_cr_recon[i] <= cr_transpose[i][9:0];
