@@ -49,14 +49,16 @@ module thebe_rec
 
   typedef logic signed [17:0] clamped_t;
   typedef logic signed [15:0] narrow_t;
+  typedef logic signed [19:0] wide_t;
 
   // ---------------------------------------------------------------------------
   // Schedule
   // ---------------------------------------------------------------------------
 
   // Stage R luma, rows selected for the dequantizers two cycles ahead of
-  // their issue and the final rank five cycles after issue
-  localparam int LUMA_LATENCY   = 5;
+  // their issue and the final rank seven cycles after issue. The last column
+  // is final at COLUMN_FINAL + 7, which must come before LUMA_EDGE_LOAD.
+  localparam int LUMA_LATENCY   = 7;
   localparam int LUMA_DEQUANT   = R_DECISION;
   localparam int ROW_ISSUE      = LUMA_DEQUANT + 2;
   localparam int ROW_FINAL      = ROW_ISSUE + LUMA_LATENCY;
@@ -109,35 +111,38 @@ module thebe_rec
   // Arithmetic
   // ---------------------------------------------------------------------------
 
-  // Row result, Round2 by 1 and clipped to 16 bits
-  function automatic logic [15:0] scale_row(input clamped_t value);
-    logic signed [18:0] rounded;
-    rounded = (19'(value) + 19'sd1) >>> 1;
-    if (rounded > 19'sd32767) begin
-      rounded = 19'sd32767;
+  // Row result, Round2 by 1 and clipped to 16 bits. The inverse transform
+  // leaves its last Hadamard unclipped, and this clip gives the same value
+  // as the 18-bit clip before it would.
+  function automatic logic [15:0] scale_row(input wide_t value);
+    logic signed [20:0] rounded;
+    rounded = (21'(value) + 21'sd1) >>> 1;
+    if (rounded > 21'sd32767) begin
+      rounded = 21'sd32767;
     end
-    if (rounded < -19'sd32768) begin
-      rounded = -19'sd32768;
+    if (rounded < -21'sd32768) begin
+      rounded = -21'sd32768;
     end
     return rounded[15:0];
   endfunction
 
   // Column result, Round2 by 4, prediction added and clipped to a pixel.
   // The rounding constant and the prediction share one add, since 16 times
-  // the prediction leaves the low four bits free.
+  // the prediction leaves the low four bits free. The pixel clip also covers
+  // the 16-bit clip of the unclipped column result.
   function automatic logic [9:0] reconstruct(
-    input clamped_t   value,
+    input wide_t      value,
     input logic [9:0] prediction
   );
-    logic signed [19:0] offset;
-    logic signed [19:0] sum;
-    offset = {6'b0, prediction, 4'b1000};
-    sum = (20'(value) + offset) >>> 4;
-    if (sum > 20'sd1023) begin
-      sum = 20'sd1023;
+    logic signed [20:0] offset;
+    logic signed [20:0] sum;
+    offset = {7'b0, prediction, 4'b1000};
+    sum = (21'(value) + offset) >>> 4;
+    if (sum > 21'sd1023) begin
+      sum = 21'sd1023;
     end
-    if (sum < 20'sd0) begin
-      sum = 20'sd0;
+    if (sum < 21'sd0) begin
+      sum = 21'sd0;
     end
     return sum[9:0];
   endfunction
@@ -342,7 +347,7 @@ module thebe_rec
     end
   end
 
-  logic [7:0][17:0] luma_output;
+  logic [7:0][19:0] luma_output;
 
   thebe_rec_idct8 u_idct8 (
     .clk      (clk),
@@ -351,7 +356,7 @@ module thebe_rec
     .y        (luma_output)
   );
 
-  clamped_t [7:0] luma_result;
+  wide_t [7:0] luma_result;
 
   always_ff @(posedge clk) begin
     luma_result <= luma_output;
@@ -551,12 +556,12 @@ module thebe_rec
           cr_transpose[8*pair + 4 + i] <= second_output[i];
         end
         if (cb_final[pair]) begin
-          cb_transpose[4*i + 2*pair] <= {6'b0, reconstruct(clamped_t'(first_result[i]), cb_pred[4*i + 2*pair])};
-          cb_transpose[4*i + 2*pair + 1] <= {6'b0, reconstruct(clamped_t'(second_result[i]), cb_pred[4*i + 2*pair + 1])};
+          cb_transpose[4*i + 2*pair] <= {6'b0, reconstruct(wide_t'(first_result[i]), cb_pred[4*i + 2*pair])};
+          cb_transpose[4*i + 2*pair + 1] <= {6'b0, reconstruct(wide_t'(second_result[i]), cb_pred[4*i + 2*pair + 1])};
         end
         if (cr_final[pair]) begin
-          cr_transpose[4*i + 2*pair] <= {6'b0, reconstruct(clamped_t'(first_result[i]), cr_pred[4*i + 2*pair])};
-          cr_transpose[4*i + 2*pair + 1] <= {6'b0, reconstruct(clamped_t'(second_result[i]), cr_pred[4*i + 2*pair + 1])};
+          cr_transpose[4*i + 2*pair] <= {6'b0, reconstruct(wide_t'(first_result[i]), cr_pred[4*i + 2*pair])};
+          cr_transpose[4*i + 2*pair + 1] <= {6'b0, reconstruct(wide_t'(second_result[i]), cr_pred[4*i + 2*pair + 1])};
         end
       end
     end
