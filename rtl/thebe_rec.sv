@@ -69,14 +69,15 @@ module thebe_rec
   localparam int CARRY          = WINDOW - 1;
 
   // Stage O chroma, two vectors a cycle in the order Cb rows, Cr rows, Cb
-  // columns and Cr columns. Rows reach the buffers two cycles after issue
-  // and columns are final three cycles after issue. The chroma rows use the
-  // dequantizers after the last luma row, so CHROMA_DEQUANT must not come
-  // before LUMA_DEQUANT + 8.
+  // columns and Cr columns, each final three cycles after issue. The last
+  // columns are final at CHROMA_FINAL + 3, one cycle before CHROMA_LOAD.
+  // The chroma rows use the dequantizers after the last luma row, so
+  // CHROMA_DEQUANT must not come before LUMA_DEQUANT + 8.
+  localparam int CHROMA_LATENCY = 3;
   localparam int CHROMA_DEQUANT = O_DECISION;
   localparam int CHROMA_ISSUE   = CHROMA_DEQUANT + 2;
-  localparam int CHROMA_ROWS    = CHROMA_ISSUE + 2;
-  localparam int CHROMA_FINAL   = CHROMA_ISSUE + 7;
+  localparam int CHROMA_ROWS    = CHROMA_ISSUE + CHROMA_LATENCY;
+  localparam int CHROMA_FINAL   = CHROMA_ROWS + 4;
   localparam int CHROMA_LOAD    = O_EDGE_READY - 1;
 
   // Offsets into the schedule. Those that select or enable wide register
@@ -124,6 +125,17 @@ module thebe_rec
       rounded = -21'sd32768;
     end
     return rounded[15:0];
+  endfunction
+
+  // Chroma row result clipped to 16 bits
+  function automatic narrow_t saturate(input wide_t value);
+    if (value > 20'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -20'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
   endfunction
 
   // Column result, Round2 by 4, prediction added and clipped to a pixel.
@@ -471,10 +483,15 @@ module thebe_rec
   logic [15:0][15:0] cb_transpose;
   logic [15:0][15:0] cr_transpose;
 
-  // The first engine takes even rows or columns and the second the odd ones
+  // The first engine takes even rows or columns and the second the odd ones.
+  // Rows 2 and 3 of a plane reach the buffer in the cycle in which its first
+  // column pair issues, so that pair takes them from the result registers.
   logic             chroma_columns;
   logic             chroma_plane;
   logic [1:0]       chroma_pair;
+  logic             chroma_forward;
+  wide_t [3:0]      first_result;
+  wide_t [3:0]      second_result;
   logic [3:0][17:0] first_input;
   logic [3:0][17:0] second_input;
 
@@ -482,6 +499,7 @@ module thebe_rec
     chroma_columns <= chroma_issue_offset[2];
     chroma_plane   <= chroma_issue_offset[1];
     chroma_pair    <= {chroma_issue_offset[0], 1'b0};
+    chroma_forward <= chroma_issue_offset[2] && !chroma_issue_offset[0];
   end
 
   always_comb begin
@@ -501,10 +519,16 @@ module thebe_rec
         second_input[i] = dequantized[4 + i];
       end
     end
+    if (chroma_forward) begin
+      first_input[2] = 18'(saturate(first_result[0]));
+      first_input[3] = 18'(saturate(second_result[0]));
+      second_input[2] = 18'(saturate(first_result[1]));
+      second_input[3] = 18'(saturate(second_result[1]));
+    end
   end
 
-  logic [3:0][15:0] first_output;
-  logic [3:0][15:0] second_output;
+  logic [3:0][19:0] first_output;
+  logic [3:0][19:0] second_output;
 
   thebe_rec_idct4 u_idct4_first (
     .clk (clk),
@@ -518,18 +542,15 @@ module thebe_rec
     .y   (second_output)
   );
 
-  // Row results go straight into the buffers, column results wait a cycle
-  narrow_t [3:0] first_result;
-  narrow_t [3:0] second_result;
-
+  // Results of rows and columns, unclipped
   always_ff @(posedge clk) begin
     first_result <= first_output;
     second_result <= second_output;
   end
 
-  // Row results, then the final rank of the columns, reconstruction into
-  // the buffers. Each enable covers one pair of rows or columns of one
-  // plane.
+  // Row results clipped into the buffers, then the final rank of the
+  // columns, reconstruction into the buffers. Each enable covers one pair of
+  // rows or columns of one plane.
   logic [1:0] cb_rows;
   logic [1:0] cr_rows;
   logic [1:0] cb_final;
@@ -548,20 +569,20 @@ module thebe_rec
     for (int pair = 0; pair < 2; pair++) begin
       for (int i = 0; i < 4; i++) begin
         if (cb_rows[pair]) begin
-          cb_transpose[8*pair + i] <= first_output[i];
-          cb_transpose[8*pair + 4 + i] <= second_output[i];
+          cb_transpose[8*pair + i] <= saturate(first_result[i]);
+          cb_transpose[8*pair + 4 + i] <= saturate(second_result[i]);
         end
         if (cr_rows[pair]) begin
-          cr_transpose[8*pair + i] <= first_output[i];
-          cr_transpose[8*pair + 4 + i] <= second_output[i];
+          cr_transpose[8*pair + i] <= saturate(first_result[i]);
+          cr_transpose[8*pair + 4 + i] <= saturate(second_result[i]);
         end
         if (cb_final[pair]) begin
-          cb_transpose[4*i + 2*pair] <= {6'b0, reconstruct(wide_t'(first_result[i]), cb_pred[4*i + 2*pair])};
-          cb_transpose[4*i + 2*pair + 1] <= {6'b0, reconstruct(wide_t'(second_result[i]), cb_pred[4*i + 2*pair + 1])};
+          cb_transpose[4*i + 2*pair] <= {6'b0, reconstruct(first_result[i], cb_pred[4*i + 2*pair])};
+          cb_transpose[4*i + 2*pair + 1] <= {6'b0, reconstruct(second_result[i], cb_pred[4*i + 2*pair + 1])};
         end
         if (cr_final[pair]) begin
-          cr_transpose[4*i + 2*pair] <= {6'b0, reconstruct(wide_t'(first_result[i]), cr_pred[4*i + 2*pair])};
-          cr_transpose[4*i + 2*pair + 1] <= {6'b0, reconstruct(wide_t'(second_result[i]), cr_pred[4*i + 2*pair + 1])};
+          cr_transpose[4*i + 2*pair] <= {6'b0, reconstruct(first_result[i], cr_pred[4*i + 2*pair])};
+          cr_transpose[4*i + 2*pair + 1] <= {6'b0, reconstruct(second_result[i], cr_pred[4*i + 2*pair + 1])};
         end
       end
     end
