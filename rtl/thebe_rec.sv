@@ -57,7 +57,7 @@ module thebe_rec
 
   // Stage R luma, rows selected for the dequantizers two cycles ahead of
   // their issue and the final rank seven cycles after issue. The last column
-  // is final at COLUMN_FINAL + 7, which must come before LUMA_EDGE_LOAD.
+  // is final at COLUMN_FINAL + 7, which must come before PAIRS_LOAD.
   localparam int LUMA_LATENCY   = 7;
   localparam int LUMA_DEQUANT   = R_DECISION;
   localparam int ROW_ISSUE      = LUMA_DEQUANT + 2;
@@ -65,6 +65,7 @@ module thebe_rec
   localparam int COLUMN_ISSUE   = ROW_FINAL + 8;
   localparam int COLUMN_FINAL   = COLUMN_ISSUE + LUMA_LATENCY;
   localparam int PRED_LOAD      = COLUMN_FINAL - 1;
+  localparam int PAIRS_LOAD     = R_EDGE_READY - 2;
   localparam int LUMA_EDGE_LOAD = R_EDGE_READY - 1;
   localparam int CARRY          = WINDOW - 1;
 
@@ -402,10 +403,24 @@ module thebe_rec
   // Luma edges
   // ---------------------------------------------------------------------------
 
-  logic edge_load;
+  // The 2x2 sums take two cycles, the sums of horizontal pairs first
+  logic              pairs_load;
+  logic              edge_load;
+  logic [31:0][10:0] luma_pairs;
 
   always_ff @(posedge clk) begin
-    edge_load <= cycle == 7'(LUMA_EDGE_LOAD - 1);
+    pairs_load <= cycle == 7'(PAIRS_LOAD - 1);
+    edge_load  <= cycle == 7'(LUMA_EDGE_LOAD - 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (pairs_load) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int v = 0; v < 4; v++) begin
+          luma_pairs[4*i + v] <= 11'(luma_transpose[8*i + 2*v][9:0]) + 11'(luma_transpose[8*i + 2*v + 1][9:0]);
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -416,10 +431,7 @@ module thebe_rec
       end
       for (int u = 0; u < 4; u++) begin
         for (int v = 0; v < 4; v++) begin
-          luma_sums[4*u + v] <= 12'(luma_transpose[16*u + 2*v][9:0])
-                              + 12'(luma_transpose[16*u + 2*v + 1][9:0])
-                              + 12'(luma_transpose[16*u + 2*v + 8][9:0])
-                              + 12'(luma_transpose[16*u + 2*v + 9][9:0]);
+          luma_sums[4*u + v] <= 12'(luma_pairs[8*u + v]) + 12'(luma_pairs[8*u + 4 + v]);
         end
       end
     end
