@@ -15,6 +15,14 @@ module thebe_fwd_tb;
   localparam logic [63:0] MAGIC        = 64'h4657_4432;
   localparam int          REPORT_LIMIT = 12;
 
+  // Lane cases, as written by thebe_fwd_vectors.py: coefficient, recip, step,
+  // level and square
+  localparam logic [63:0] LANE_MAGIC     = 64'h4657_4C31;
+  localparam int          MAX_LANE_CASES = 4096;
+  localparam int          LANE_RECORD    = 5;
+  localparam int          LANE_SQUARE    = 8;
+  localparam int          LANE_LEVEL     = 9;
+
   // Record layout, as written by thebe_fwd_vectors.py
   localparam int WORDS_A           = 0;
   localparam int WORDS_B           = 40;
@@ -75,6 +83,19 @@ module thebe_fwd_tb;
   int reads_checked;
   bit running;
 
+  logic [63:0] lane_vectors [2 + MAX_LANE_CASES * LANE_RECORD];
+  logic [17:0] lane_coefficient;
+  logic [15:0] lane_recip;
+  logic [15:0] lane_step;
+  logic [6:0]  lane_rate_index;
+  logic [8:0]  lane_rate;
+  logic [31:0] lane_square;
+  logic [15:0] lane_level;
+  int          lane_cases;
+  int          lane_tick;
+  int          lane_checked;
+  int          lane_failed;
+
   always #0.5 clk = ~clk;
 
   thebe_fwd dut (
@@ -104,6 +125,22 @@ module thebe_fwd_tb;
     .cr_rate         (cr_rate),
     .cb_cost         (cb_cost),
     .cr_cost         (cr_cost)
+  );
+
+  // The column pass never gives a magnitude above 65,522, so the clip values
+  // of the dequantizer show in the square only when a lone lane is driven
+  // with larger ones.
+  thebe_fwd_lane u_lone_lane (
+    .clk          (clk),
+    .coefficient  (lane_coefficient),
+    .recip        (lane_recip),
+    .rate_context (3'd0),
+    .step         (lane_step),
+    .rate_index   (lane_rate_index),
+    .rate_entry   (8'd0),
+    .rate         (lane_rate),
+    .square       (lane_square),
+    .level        (lane_level)
   );
 
   function automatic logic [63:0] value(int record, int offset);
@@ -314,15 +351,68 @@ module thebe_fwd_tb;
   end
 
   // ==========================================================================
+  // Lone lane
+  // ==========================================================================
+
+  function automatic logic [63:0] lane_value(int index, int field);
+    if (index < 0 || index >= lane_cases) begin
+      return {$urandom, $urandom};
+    end
+    return lane_vectors[2 + index * LANE_RECORD + field];
+  endfunction
+
+  // Case n is on the coefficient input in tick n, its recip in tick n + 1 and
+  // its step in tick n + 3
+  always_ff @(posedge clk) begin
+    if (running) begin
+      lane_tick        <= lane_tick + 1;
+      lane_coefficient <= lane_value(lane_tick + 1, 0)[17:0];
+      lane_recip       <= lane_value(lane_tick, 1)[15:0];
+      lane_step        <= lane_value(lane_tick - 2, 2)[15:0];
+    end
+  end
+
+  task automatic check_lane(string what, int index, longint got, longint want);
+    lane_checked++;
+    if (got != want) begin
+      lane_failed++;
+      failed++;
+      if (lane_failed <= REPORT_LIMIT) begin
+        $display("MISMATCH lane case %0d %s: got %0d expected %0d (coefficient %0d, recip %0d, step %0d)",
+                 index, what, got, want, signed_value(lane_value(index, 0), 64), lane_value(index, 1),
+                 lane_value(index, 2));
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    int index;
+    if (running) begin
+      index = lane_tick - LANE_SQUARE;
+      if (index >= 0 && index < lane_cases) begin
+        check_lane("square", index, lane_square, lane_value(index, 4));
+      end
+      index = lane_tick - LANE_LEVEL;
+      if (index >= 0 && index < lane_cases) begin
+        check_lane("level", index, signed_value(64'(lane_level), 16), signed_value(lane_value(index, 3), 64));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
   initial begin
     string path;
+    string lane_path;
     running = 1'b0;
     passed  = 0;
     failed  = 0;
     reads_checked = 0;
+    lane_tick     = -1;
+    lane_checked  = 0;
+    lane_failed   = 0;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "thebe_fwd_vectors.hex";
     end
@@ -341,6 +431,21 @@ module thebe_fwd_tb;
       rate_table[entry] = vectors[TABLE_BASE + entry][7:0];
     end
 
+    if (!$value$plusargs("lane_vectors=%s", lane_path)) begin
+      lane_path = "thebe_fwd_lane_vectors.hex";
+    end
+    lane_vectors[0] = '0;
+    $readmemh(lane_path, lane_vectors);
+    if (lane_vectors[0] !== LANE_MAGIC) begin
+      $display("thebe_fwd_tb: lane vector file %s missing or malformed", lane_path);
+      $fatal(1);
+    end
+    lane_cases = int'(lane_vectors[1]);
+    if (lane_cases < 1 || lane_cases > MAX_LANE_CASES) begin
+      $display("thebe_fwd_tb: bad lane case count %0d", lane_cases);
+      $fatal(1);
+    end
+
     // Start in the last cycle of a window without a job, so that the reads
     // of the first window are requested on time
     cycle       = 7'(WINDOW - 1);
@@ -350,14 +455,20 @@ module thebe_fwd_tb;
     header_c    = chroma_header(-1);
     cb_residual = '0;
     cr_residual = '0;
+    lane_coefficient = lane_value(0, 0)[17:0];
     running     = 1'b1;
 
-    wait (window == windows + 2);
+    wait (window == windows + 2 && lane_tick > lane_cases + LANE_LEVEL);
     @(negedge clk);
     running = 1'b0;
 
     $display("thebe_fwd_tb: %0d windows, %0d read cycles checked", windows, reads_checked);
+    $display("thebe_fwd_tb: lane %0d cases, %0d checks, %0d failed", lane_cases, lane_checked, lane_failed);
     $display("thebe_fwd_tb: %0d passed, %0d failed", passed, failed);
+    if (lane_checked != 2 * lane_cases) begin
+      $display("thebe_fwd_tb: %0d lane checks, expected %0d", lane_checked, 2 * lane_cases);
+      $fatal(1);
+    end
     if (failed != 0 || passed == 0) begin
       $fatal(1);
     end

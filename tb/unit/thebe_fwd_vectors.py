@@ -192,6 +192,78 @@ def window_record(chooser, table):
 
 
 # ============================================================================
+# Lone lane beyond the column pass
+# ============================================================================
+
+# The column pass gives magnitudes of at most 65,522, and below 65,536 the
+# error clip hides which bound the dequantizer clipped to. Lane cases take
+# magnitudes up to 131,071, so a clip value one off changes the square.
+LANE_MAGIC = 0x46574C31
+LANE_CASES = 2000
+MAGNITUDE_MAX = 131071
+CLIP_FIRST = 65536
+DQ_WRAP = 1 << 24
+
+
+def lane_expected(coefficient, recip, step, dequantizer=model.dequantize):
+    level = model.quantize([[coefficient]], recip, recip)[0][0]
+    dequantized = dequantizer([[level]], step, step)[0][0]
+    error = model.clip3(-65535, 65535, coefficient - dequantized)
+    return level, error * error
+
+
+def negative_bound_off(levels, dc_step, ac_step):
+    value = model.dequantize(levels, dc_step, ac_step)[0][0]
+    return [[-131071 if value == -131072 else value]]
+
+
+def positive_bound_off(levels, dc_step, ac_step):
+    value = model.dequantize(levels, dc_step, ac_step)[0][0]
+    return [[131070 if value == 131071 else value]]
+
+
+LANE_VARIANTS = {"negative bound": negative_bound_off, "positive bound": positive_bound_off}
+
+
+def clipping_step(chooser, level):
+    """A step whose product with the level lies above 131,072 and below 2^24."""
+    magnitude = abs(level)
+    low = 131072 // magnitude + 1
+    high = min(65535, (DQ_WRAP - 1) // magnitude)
+    if magnitude == 0 or low > high:
+        return chooser.randrange(65536)
+    return chooser.randint(low, high)
+
+
+def lane_case(chooser, index):
+    if index < 8:
+        magnitude = [CLIP_FIRST - 1, CLIP_FIRST, CLIP_FIRST + 1, CLIP_FIRST + 2,
+                     MAGNITUDE_MAX - 2, MAGNITUDE_MAX - 1, MAGNITUDE_MAX, 98304][index]
+    elif index % 4 == 3:
+        coefficient = chooser.randint(-MAGNITUDE_MAX, MAGNITUDE_MAX)
+        recip = chooser.randrange(65536)
+        return coefficient, recip, chooser.randrange(65536)
+    else:
+        magnitude = chooser.randint(CLIP_FIRST - 16, MAGNITUDE_MAX)
+    coefficient = magnitude if chooser.randrange(2) else -magnitude
+    recip = chooser.choice([65535, 65535, chooser.randint(1, 65535), chooser.randint(16384, 65535)])
+    level, _ = lane_expected(coefficient, recip, 0)
+    return coefficient, recip, clipping_step(chooser, level)
+
+
+def lane_vectors(chooser):
+    cases = []
+    changed = {name: 0 for name in LANE_VARIANTS}
+    for index in range(LANE_CASES):
+        coefficient, recip, step = lane_case(chooser, index)
+        level, square = lane_expected(coefficient, recip, step)
+        for name, variant in LANE_VARIANTS.items():
+            changed[name] += lane_expected(coefficient, recip, step, variant)[1] != square
+        cases.append([coefficient, recip, step, level, square])
+    return cases, changed
+
+
+# ============================================================================
 # Files
 # ============================================================================
 
@@ -232,6 +304,18 @@ def main():
     print("windows %d, winners by mode %s, saturated luma costs %d"
           % (arguments.windows, winners, saturated))
     print("coefficients and blocks: " + ", ".join("%s %d" % item for item in COVERAGE.items()))
+
+    cases, changed = lane_vectors(chooser)
+    with open(os.path.join(arguments.out, "thebe_fwd_lane_vectors.hex"), "w") as handle:
+        handle.write("%016x\n" % LANE_MAGIC)
+        handle.write("%016x\n" % len(cases))
+        for case in cases:
+            for value in case:
+                handle.write("%016x\n" % (value & 0xFFFFFFFFFFFFFFFF))
+    print("lane cases %d, squares changed by a clip value one off: " % len(cases)
+          + ", ".join("%s %d" % item for item in changed.items()))
+    if 0 in changed.values():
+        sys.exit("thebe_fwd_vectors: a lane clip value one off would change no square")
 
 
 if __name__ == "__main__":
