@@ -557,7 +557,7 @@ UNIT_BENCHES    := apb cfl clock_gate ctrl dec edge fwd out pred ram rec
 UNIT_ALPHAS     := $(shell sed -n 's/^ *localparam int ALPHAS *= *\([0-9]*\);.*/\1/p' rtl/thebe_pkg.sv)
 UNIT_PLAIN      := apb clock_gate ctrl dec edge out ram
 
-.PHONY: unit unit_bad $(addprefix unit_,$(UNIT_BENCHES))
+.PHONY: unit unit_bad unit_fwd_clip $(addprefix unit_,$(UNIT_BENCHES))
 
 # Every bench runs even after one has failed
 unit:
@@ -587,7 +587,35 @@ unit_cfl:
 
 unit_fwd:
 	$(PYTHON) tb/unit/thebe_fwd_vectors.py --out $(UNIT_DIR)/fwd
-	$(UNIT_RUN) $(UNIT_DIR)/fwd/sim.log tb/unit/thebe_fwd_tb.sv +vectors=thebe_fwd_vectors.hex $(UNIT_SOURCES)
+	$(UNIT_RUN) $(UNIT_DIR)/fwd/sim.log tb/unit/thebe_fwd_tb.sv +vectors=thebe_fwd_vectors.hex \
+	  +lane_vectors=thebe_fwd_lane_vectors.hex $(UNIT_SOURCES)
+
+# The forward lanes' clip values one off leave every window of the fwd bench
+# unchanged, because the column pass stays below the error clip. Each patch
+# must fail the bench's lone-lane cases, and a patch that survives fails the
+# target.
+FWD_CLIP_DIR     := $(UNIT_DIR)/bad/fwd_clip
+FWD_CLIP_PATCHES := tests/cases/fwd_lane_negative_clip.patch tests/cases/fwd_lane_positive_clip.patch
+
+unit_fwd_clip:
+	test -n "$(strip $(FWD_CLIP_PATCHES))"
+	rm -rf $(FWD_CLIP_DIR)
+	@for patch in $(FWD_CLIP_PATCHES); do \
+	  copy=$(FWD_CLIP_DIR)/$$(basename $$patch .patch); \
+	  mkdir -p $$copy/fwd && cp -r rtl $$copy/ && patch -s -d $$copy -p1 < $$patch || exit 1; \
+	  $(PYTHON) tb/unit/thebe_fwd_vectors.py --out $$copy/fwd > $$copy/fwd/vectors.log || exit 1; \
+	  if $(UNIT_RUN) $$copy/fwd/sim.log tb/unit/thebe_fwd_tb.sv +vectors=thebe_fwd_vectors.hex \
+	       +lane_vectors=thebe_fwd_lane_vectors.hex $(addprefix $$copy/,$(RTL)) $(sort $(wildcard models/*.sv)) \
+	       > /dev/null; then \
+	    echo "$$patch: MUTANT SURVIVES, the fwd bench passes"; \
+	    exit 1; \
+	  fi; \
+	  if ! grep -qE "lane [0-9]+ cases, [0-9]+ checks, [1-9][0-9]* failed" $$copy/fwd/sim.log; then \
+	    echo "$$patch: the fwd bench failed, but not on its lane cases (see $$copy/fwd/sim.log)"; \
+	    exit 1; \
+	  fi; \
+	  echo "$$patch: caught, $$(sed -n 's/^thebe_fwd_tb: lane //p' $$copy/fwd/sim.log)"; \
+	done
 
 unit_pred:
 	$(PYTHON) tb/unit/thebe_pred_vectors.py --out $(UNIT_DIR)/pred
@@ -607,6 +635,8 @@ unit_rec:
 # dequantizer's positive clip value is one low, the macro and edge benches
 # when the line buffers' clock gates take the inverted clock, and the control
 # bench when the stream handshake outputs are reset on the core reset's edge.
+# The fwd bench must fail on both clip values of the lanes one off, and
+# unit_fwd_clip must fail on a clip rewritten without a change of function.
 UNIT_EARLY_DIR  := $(UNIT_DIR)/bad/early
 UNIT_LATE_DIR   := $(UNIT_DIR)/bad/late
 UNIT_NO_ABORT_DIR := $(UNIT_DIR)/bad/no_abort
@@ -674,6 +704,10 @@ unit_bad:
 	! $(UNIT_RUN) $(UNIT_PORT_DIR)/ctrl/sim.log tb/unit/thebe_ctrl_tb.sv \
 	  $(addprefix $(UNIT_PORT_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
 	grep -q "port reset not applied after the first edge" $(UNIT_PORT_DIR)/ctrl/sim.log
+	$(MAKE) --no-print-directory unit_fwd_clip
+	! $(MAKE) --no-print-directory unit_fwd_clip FWD_CLIP_DIR=$(UNIT_DIR)/bad/fwd_clip_same \
+	  FWD_CLIP_PATCHES=tests/cases/fwd_lane_clip_at_limit.patch > $(UNIT_DIR)/bad/fwd_clip_same.log
+	grep -q "MUTANT SURVIVES" $(UNIT_DIR)/bad/fwd_clip_same.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints
