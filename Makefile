@@ -19,7 +19,7 @@ RTL         := rtl/thebe_pkg.sv $(filter-out rtl/thebe_pkg.sv,$(sort $(wildcard 
 FLOORPLAN_FILES := flow/config.mk flow/pin_order.txt flow/outline.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
 PLACE_FILES     := flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/cells.tcl \
-                   flow/placed_views.tcl flow/rc.tcl
+                   flow/stall_place.tcl flow/placed_views.tcl flow/rc.tcl
 
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) \

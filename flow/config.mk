@@ -75,6 +75,7 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS         = 8
 export PRE_RESIZE_TCL      = flow/scan_enable.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = flow/cells.tcl
+export PRE_DETAIL_PLACE_TCL = flow/stall_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/placed_views.tcl
 
 # ----------------------------------------------------------------------------
