@@ -55,7 +55,12 @@ if {[llength $gates]} {
 # left tied low here and moved to test_mode in the layout's floorplan step.
 # The gate and its bank size follow the area per register: ICGx5 on 10 to 32
 # registers took 524 um2 off the lane against ICGx1 on banks of six.
-set_clock_gating
+#
+# The output register and skid buffer stay on the free-running clock, with
+# enable multiplexers. Their enables come from res_ready, whose 360 ps input
+# delay left 15 gate enables 16.8 ps short at 800 ps, since a gate's enable
+# is checked against the gate's own earlier clock.
+set_clock_gating -except {u_out.*}
 
 # Build, with the stages and hints of the equivalence check
 synthesize -stages $out/stages
