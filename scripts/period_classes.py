@@ -55,7 +55,7 @@ def main(path):
         by_unit[unit(end)].append(slack)
         by_register[(register(end), register(start))].append(slack)
 
-    print(f"{len(rows)} failing endpoints in {path}\n")
+    print(f"{len(rows)} endpoints in {path}\n")
     print(f"{'Structure':34s} {'Ends':>6s} {'Worst ps':>9s}")
     for label, slacks in sorted(by_structure.items(), key=lambda item: min(item[1])):
         print(f"{label:34s} {len(slacks):6d} {min(slacks):9.1f}")

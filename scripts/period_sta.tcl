@@ -2,9 +2,11 @@
 # period_sta.tcl  Setup endpoints of a routed layout at another period
 # ----------------------------------------------------------------------------
 
-# Environment: LIBS (slow Liberty files), ODB, SPEF, SDC (functional
-# constraints), PERIOD (ps), OUT (folder). Every core-clock period and
-# crossing bound of the SDC is replaced by PERIOD in a copy.
+# Environment: LIBS (slow Liberty files), ODB (a database, or a DEF with
+# LEFS), SPEF, SDC (functional constraints), PERIOD (ps), OUT (folder), and
+# optionally SLACK_MAX (ps, default 0). Every core-clock period and crossing
+# bound of the SDC is replaced by PERIOD in a copy, and every endpoint with
+# less slack than SLACK_MAX is listed.
 
 foreach name {LIBS ODB SPEF SDC PERIOD OUT} {
     if {![info exists ::env($name)]} {
@@ -22,7 +24,14 @@ suppress_message STA 1212
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
-read_db $::env(ODB)
+if {[string match *.def $::env(ODB)]} {
+    foreach lef $::env(LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(ODB)
+} else {
+    read_db $::env(ODB)
+}
 # The extraction names hierarchy with its own divider.
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
 read_spef $::env(SPEF)
@@ -54,7 +63,8 @@ read_sdc $copy
 
 set table [open [file join $::env(OUT) endpoints.tsv] w]
 puts $table "endpoint\tstartpoint\tslack_ps\tgroup"
-set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0]
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
+set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $slack_max]
 foreach path $paths {
     set end   [get_full_name [get_property $path endpoint]]
     set start [get_full_name [get_property $path startpoint]]
@@ -63,7 +73,7 @@ foreach path $paths {
     puts $table "$end\t$start\t$slack\t$group"
 }
 close $table
-puts "period_sta: [llength $paths] failing endpoints at $::env(PERIOD) ps"
+puts "period_sta: [llength $paths] endpoints below $slack_max ps at $::env(PERIOD) ps"
 
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > [file join $::env(OUT) setup.rpt]
 report_tns > [file join $::env(OUT) tns.rpt]
