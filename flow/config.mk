@@ -66,10 +66,12 @@ export MAX_ROUTING_LAYER   = M7
 
 # The reconstruction's transpose buffer and the rate table's read selects
 # need more tracks than their cell area suggests. Cells are spread to
-# 56% at most, and the placer makes room around cells where its routing
+# 55% at most, and the placer makes room around cells where its routing
 # estimate passes 90% of the tracks, since the clock tree and the repairs add
-# their wires after it has looked.
-export PLACE_DENSITY       = 0.56
+# their wires after it has looked. At 56% the first global route of the
+# 800 ps lane ended with eight gcell edges over by one track each, at
+# scattered places.
+export PLACE_DENSITY       = 0.55
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS         = 8
