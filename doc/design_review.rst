@@ -210,3 +210,66 @@ new set is written by the job's own earlier stage before it is read), for
 scan shift, for the patch loop, or for the port schedules in bubble windows
 and at the ends of a tile column.
 
+4 Release 3.0 timing plan
+=========================
+
+The timing plan of release 3.0 for an 800 ps core clock (lane
+specification, section 9, with the window schedule of section 2.2) was read
+by two readers who had no part in it, each given only the requirements, the
+revised lane specification and the interface specification. They worked a
+stall on the cycle an added stage hands data on, res_ready low and hold
+high for one to many cycles, each reset alone in mid-traffic, the APB
+handshake at the clock ratio of 6.25, scan shift and test_mode, the patch
+loop, the result order and windows, the memory port schedule, hold and the
+port budgets at the new clock, the stage budget, and the area and power
+budgets. The findings are listed in the following table.
+
+==== ============================================ ======== ============================================ ==========================================
+ID   Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ==========================================
+R40  res_ready reaches the enables of clock gates moderate Synthesis infers no clock gate for u_out's   Sign-off timing at SS (run 29); the
+     that synthesis inferred for u_out's output            registers, which keep enable multiplexers    15 enables missed by up to 16.8 ps on
+     and skid registers. A gate's enable is                (lane specification 9.3 and 9.4)             the release 2.0 layout (run 25)
+     checked against the gate's earlier clock,
+     and at 800 ps 15 of them missed by up to
+     16.8 ps, while the plan said res_ready was
+     data only
+R41  The plan gave the 8x8 inverse DCT two more   minor    The plan gives two cycles a pass and four in Reconstruction unit bench (edge data
+     cycles, but each of its two passes gains              all: rows final at R 29 to 36, columns at    and sums checked at their cycles,
+     two, so from release 2.0's R 40 to 47 the             R 44 to 51, pair sums at R 54, edge data     rows at the clip bounds); locked bench
+     columns would end at R 46 to 53 and the luma          still at R 56                                runs on the RTL and both netlists
+     edge data would slip past R 56                                                                     (run 29)
+R42  If the stream input registers were on the    minor    None in the design: the input beat register  stalls and flow runs (hold and
+     free-running clock, a beat taken on the edge          is on u_in's gated clock and holds the beat  res_ready low at random against every
+     where the stall rises would be overwritten            until the stall ends. The plan now says so   beat), on the RTL and both netlists
+     before u_in's gated clock took it                     (9.4)                                        (run 29)
+R43  The forward path, the quantizers and the     serious  The margins are measured at sign-off and     Sign-off timing at SS (run 29)
+     patch loop failed at 800 ps on release 2.0            given in section 9.6. The patch loop keeps
+     and the plan leaves them to synthesis and             its split, since its stages met. Moving
+     repair without a measured margin                      round and clip into the fourth cycle, with
+                                                           the residual writes at P 28 + 5p + m, is
+                                                           held in reserve
+R44  The luma corner is written at P 2 from Y0 or minor    None: the path from the line buffers' read   Sign-off timing at SS (run 29);
+     Y1 read data through a 5:1 select, while the          data through the corner select was not among availability and raster runs (blocks
+     plan registers the neighbours' select at P 3          the failing paths at 800 ps (run 25)         at every x0 mod 5)
+R45  The interface specification gave the core    minor    800 ps                                       Sign-off's constraint check (period)
+     clock as 909 ps
+R46  The lane specification said the reference    minor    The RTL and the model are built with K = 4,  Every locked bench run, whose cases the
+     model used K = 8, against K = 4 in the RTL,           and figures at K = 8 say so                  model wrote at K = 4
+     so a model at K = 8 would pick alphas the
+     RTL never scores
+R47  Release 3.0 had no area budget in the plan,  minor    Section 8.1 gives the 46,600 um2 die as at   Sign-off goal on die_area_um2 (run 29)
+     and 9.1 counted 85 ps for 54 and 30 ps                most 24,077 um2 of cells and macros, and 9.1
+                                                           is corrected
+==== ============================================ ======== ============================================ ==========================================
+
+The readers found no failing case for the skid buffer under any pattern of
+hold and res_ready, for the memory port schedule after the moved internal
+cycles, for the result beats at O 40 to 65, for a table write that meets a
+core reset, or for the APB handshake at the new clock ratio. They asked for
+the following to be stated, and each now is: the cycle of the dequantizer's
+partial products (R 21 and O 29, section 9.3), the count of stall copies
+(seven gated regions and one for the window counter, section 9.5), and what
+the window-counter decodes hold under the stall and after a reset (section
+9.5). The APB identification word keeps xx = 0x01, because release 3.0
+changes no port, field or register.

@@ -17,7 +17,7 @@ the following table.
 ============== ===== === ===== ====== ==============================================
 Port           Bits  Dir Clock Edge   Function
 ============== ===== === ===== ====== ==============================================
-clk            1     in        west   Core clock, 909 ps
+clk            1     in        west   Core clock, 800 ps
 rst_n          1     in        west   Core reset, active low, asynchronous
 blk_valid      1     in  clk   south  Input beat valid
 blk_ready      1     out clk   south  Input beat accepted, registered

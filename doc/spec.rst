@@ -12,8 +12,8 @@ Thebe-IRD lane specification
 Thebe-IRD is one filter-intra and chroma-from-luma (CfL) rate-distortion lane
 of an 8K AV1 encoder. Three lanes serve one encoder pipe, and each lane owns one
 tile column of 2,560 luma pixels. The lane is hardened as one flat block,
-``thebe_ird``, in the ASAP7 kit, with a core clock ``clk`` of 909 ps
-(1.10 GHz) and an APB clock ``pclk`` of 5 ns.
+``thebe_ird``, in the ASAP7 kit, with a core clock ``clk`` of 800 ps
+(1.25 GHz) and an APB clock ``pclk`` of 5 ns.
 
 A job is one 8x8 luma block with its 4x4 Cb and Cr blocks (4:2:0, 10-bit).
 For each job the lane
@@ -31,7 +31,8 @@ For each job the lane
 
 The lane accepts one job every 96 core cycles, so a tile column of 8Kp60 video
 needs 0.996 GHz. K is a parameter of the RTL (``ALPHAS`` in ``thebe_pkg``);
-this document and the reference model use K = 8 unless stated.
+the RTL and the reference model are built with K = 4 (section 2.4), and
+figures in this document are given at K = 8 where they say so.
 
 The ports, stream formats and register map are given in the interface
 specification (Thebe-IRD interface specification). This document gives the
@@ -707,7 +708,7 @@ The clocks are listed in the following table.
 ====== ======= ========================================================
 Clock  Period  Use
 ====== ======= ========================================================
-clk    909 ps  Core: pipeline, macros, rate table, output register
+clk    800 ps  Core: pipeline, macros, rate table, output register
 pclk   5 ns    APB slave, asynchronous to clk
 ====== ======= ========================================================
 
@@ -782,7 +783,11 @@ which holds while the cells and macros come to at most 22,283 um2 (a core of
 287.28 x 143.64 um, a die of 291.60 x 147.96 um, section 2.4). Its cells
 and macros come to 21,807 um2, so the core is 284.634 x 142.290 um inside a
 die of 288.954 x 146.610 um (42,364 um2), and the final utilization is
-58.1% (run 21).
+58.1% (run 21). Release 3.0 must keep the die at or under 46,600 um2, which
+holds while the cells and macros come to at most 24,077 um2 (553 rows, a
+core of 298.62 x 149.31 um, a die of 302.94 x 153.63 um). Its cells and
+macros come to 23,150 um2, so the core is 293.274 x 146.610 um inside a die
+of 297.594 x 150.930 um (44,916 um2, run 27).
 
 8.2 Macros and pins
 -------------------
@@ -867,40 +872,168 @@ and 1.75% on VSS, at clock buffers near (128, 103) um (run 21).
 9 Clocks and timing plan
 ========================
 
-At SS, 0.63 V and 100 C the 909 ps period loses 27 ps of setup uncertainty,
-5% of the path delay to derates, and about 120 ps of scan-flop overhead, which
-leaves about 690 ps of logic and wire a stage. Every unit is pipelined to that
-budget, and long paths are fixed in the RTL with the unused cycles of each
-stage's window.
+9.1 Stage budget
+----------------
 
-The clock enters at the middle of the west edge and runs in a buffered trunk
-along the long axis, with clock wires estimated on M5. The pipeline registers
-sit behind clock gates (4,255 in release 1.0: seven instantiated for the
-regions of section 7.3, whose eighth stall copy in u_ctrl needs no gate, and
-the rest inferred from register enables), each with its test enable on
-test_mode. Each macro clock pin has a gate of its own (section 10) and joins
-the tree after it is built, on a branch timed to the registers' mean
-arrival. Port budgets count from the mean clock arrival,
-so the tree keeps the stream registers within 30 ps of it at every corner.
-The layout of release 2.0 misses this at SS, where three stall copies of
-u_ctrl are clocked 35.0 ps after the mean (run 23), within sign-off's limit
-of 5% of the period.
-The binding structures and their measured margins are listed in the
-following table (run 04, sign-off timing at SS).
+Release 3.0 runs the core clock at 800 ps (1.25 GHz). At SS, 0.63 V and
+100 C a stage loses 27 ps of setup uncertainty and about 85 ps to the scan
+flop (54 ps from clock to QN and 30 ps of setup for SDFHx1, both with the
+derate), which leaves 689 ps for logic and wire with their 5% derate, or
+about 656 ps without it.
+Where the launch register's clock branch parts early from the capture
+register's, the later launch costs up to about 25 ps more. Every stage is
+therefore planned to about 630 ps of logic and wire at SS. Release 2.0 built
+its stages to about 690 ps for 909 ps, so its deepest logic is cut by a
+register here, and the rest is left to synthesis and timing repair at the
+new clock, which trade area, leakage and SLVT share for speed.
+
+9.2 Release 2.0 at 800 ps
+-------------------------
+
+The routed layout of release 2.0, timed at 800 ps with sign-off's SS
+extraction and the functional constraints (run 25), fails 1,436 endpoints,
+worst -85.2 ps and -47.2 ns in total. No path from a stream or hold port into
+a register fails, but res_ready reaches 15 enables of clock gates that
+synthesis inferred for u_out's output and skid registers, which miss by up to
+16.8 ps. The failing endpoints are listed by structure in the following
+table.
+
+================================= ========= ========= ===========================
+Structure                         Endpoints Worst     Deepest register pair
+================================= ========= ========= ===========================
+Inverse DCT ranks                 323       -85.2 ps  idct4 rank1 from x_in
+CfL alpha units and edge AC       109       -83.6 ps  edge AC above_cb from the
+                                                      Cb line lanes
+Quantizer and dequantizers        219       -82.3 ps  u_rec dequant_product
+Forward DCT ranks                 270       -81.6 ps  column odd_partial
+Distortion, rate and cost         122       -76.8 ps  cost rate_sum
+Patch loop                        32        -64.0 ps  u_pred total
+Window-counter decode             283       -62.6 ps  u_rec cb_transpose from
+                                                      u_ctrl cycle
+Macro read and write              26        -40.3 ps  edge AC group_sum from the
+                                                      subsampled-luma macro
+Other                             37        -38.5 ps  u_rec luma_sums
+Stall and clock-gate enables      15        -16.8 ps  u_out gates from res_ready
+================================= ========= ========= ===========================
+
+9.3 Pipeline changes
+--------------------
+
+Each change below adds registers inside one unit and takes its cycles from
+that unit's own unused part of the window, so every hand-over time of
+section 2.2 and every port cycle stays as in release 2.0. The changes are
+listed in the following table, with the cycles each adds to its unit's own
+schedule.
+
+=================== ============================================ ====== ==========================
+Structure           Change                                       Cycles Taken from
+=================== ============================================ ====== ==========================
+Inverse DCT 8x8     Rotations of ranks 1 and 3 register their    +2 a   Rows final at R 29 to 36,
+                    products, then add and round; the output     pass,  columns at R 44 to 51 in
+                    Hadamard is not clipped, since the row       +4 in  place of R 40 to 47, before
+                    scaling and reconstruction clip narrower     all    the pair sums at R 54 and
+                                                                        the edge data at R 56
+Inverse DCT 4x4     Products registered; the rotation sums fold  0      Rows written at O 33 to 36;
+                    into the output Hadamard, and rows are              columns still final at O 37
+                    written from the result registers                   to 40
+u_rec dequantizer   Three partial products registered at R 21    0      None, the row issue stays
+                    (O 29), summed and clipped into the                 at R 22 and O 30
+                    transform's input register
+u_rec decodes       Every select and enable of a wide register   0      None
+                    bank registered one cycle ahead
+Luma 2x2 sums       Pair sums registered at R 54                 +1     R 54, before the edge load
+                                                                        at R 55
+CfL alpha units     Alpha times AC in two stages, the residual   +2     Scoring starts at C 12 in
+                    formed beside the level, the squarer in             place of C 26, so the
+                    two stages                                          survivors still shift in
+                                                                        at C 62 to 77
+CfL decodes         Group selects registered one cycle ahead     0      None
+Edge unit           Subsampled-luma read data registered at      +1     C 1 to 3, before the AC is
+                    C 1, average from two half sums, chroma             valid at C 12; right
+                    lane select at C 3 and sums at C 4, right           columns at O 49, before the
+                    columns paired at O 49, luma lane select            store write at O 50
+                    at P 3
+u_out registers     Enable multiplexers in place of inferred     0      None
+                    clock gates, so res_ready is data only
+Forward path        None, timed by synthesis and repair          0      None
+Patch loop          None, the loop stays four cycles             0      None
+Stall               None, one merge gate before the copies       0      None
+=================== ============================================ ====== ==========================
+
+The forward path is not pipelined further, because it is busy 88 of 96
+cycles and its latency sets the mode closes at T 50 + 16m and the luma
+decision at R 20, which the reconstruction's winner reads and every later
+stage follow. The patch loop is fixed at four cycles by the architecture.
+Both are left to synthesis and repair, and section 9.6 gives their margins.
+The changes add 1,982 flops to release 2.0's 25,426 (run 27).
+
+9.4 Ports
+---------
+
+The stream and hold port schedule is unchanged. The controller's 360 ps of
+input and output delay leave 440 ps of each 800 ps inside the lane, and
+hold's 450 ps leave 350 ps. Every stream input enters a register beside its
+pin through one port buffer, every stream output leaves a register beside
+its pin, and hold passes one OR gate into the stall copies. The input beat
+register is clocked by u_in's gated clock, so a beat taken on the edge on
+which the stall rises stays in it until the stall ends. blk_ready, the
+output register and the skid buffer are on the free-running clock. The output
+register and skid buffer of u_out are on the free-running clock, so
+res_ready reaches their enables as data, never through a clock gate's
+enable, whose check comes earlier on the gate's own clock.
+
+9.5 Stall and clock tree
+------------------------
+
+The stall merge is one register stage, ``stall <= hold | (res_valid &
+~res_ready)``, with one copy for each of the seven gated regions of section
+7.3 and an eighth in u_ctrl for the window counter, which needs no gate. Each copy drives its region's instantiated
+clock gate, the macro enables of its region and the few registers that read
+the stall as data. A gate's enable is timed against the gate's own clock,
+which arrives before the leaf registers. Before legalization each region
+gate is placed at the centre of the registers and gates it clocks, and each
+region's stall copy at the centre of what it drives, so the copy stands in
+its region and the one wire that crosses the outline is the merge's output
+into the copies. The macro gates stand beside their macro pins (section 10).
+The stall paths are timed at SS by sign-off like every other path. The
+window-counter decodes that section 9.3 registers one cycle ahead are
+registers on the same gated clocks as the counter, so they hold under the
+stall with it; after a core reset the pipeline carries bubbles for a whole
+window, and a decode of the first cycle acts on bubbles only.
+
+The clock enters at the middle of the west edge and runs in a buffered
+trunk along the long axis, with clock wires estimated on M5. The pipeline
+registers sit behind clock gates (seven instantiated for the regions of
+section 7.3 and the rest inferred from register enables), each with its
+test enable on test_mode. Each macro clock pin has a gate of its own
+(section 10) and joins the tree after it is built, on a branch timed to the
+registers' mean arrival. Port budgets count from the mean clock arrival, so
+the tree keeps every stream and hold port register within 30 ps of it at SS
+and FF, against sign-off's limit of 5% of the period (40 ps). Release 2.0
+missed the 30 ps at SS, where three stall copies of u_ctrl were clocked
+35.0 ps after the mean through two BUFx2 buffers on their branch (run 23),
+so the tree of release 3.0 is built without BUFx2 buffers.
+
+9.6 Binding structures
+----------------------
+
+The binding structures and their measured margins at SS are listed in the
+following table (run 27, sign-off timing).
 
 =================== ================================================ ==========
 Structure           Plan                                             Margin
 =================== ================================================ ==========
-Stall               hold (450 ps input delay) and res_ready meet at  +91 ps at
-                    the south-west; the stall copies drive their     the gates
-                    regions' clock-gate and SRAM enables
-Patch loop          Sum in two cycles, round, clip and residual in   met
-                    one, write-back in the fourth
-CfL broadcast       Registered at the array's entry and per column   met
-Inverse DCT         One butterfly rank per stage                     +7.9 ps
-                                                                     (flow)
-Ports               First and last stream flops beside their pins    10.3 ps of
-                                                                     skew
+Stall               hold and res_ready meet at u_ctrl; the copies    to be
+                    drive their regions' clock-gate and SRAM         measured
+                    enables
+Patch loop          Sum in two cycles, round, clip and residual in   to be
+                    one, write-back in the fourth                    measured
+Forward path        DCT ranks, quantizer, squarers and cost as in    to be
+                    release 2.0                                      measured
+Inverse DCT         Products and sums in stages of their own         to be
+                                                                     measured
+Ports               First and last stream flops beside their pins    to be
+                                                                     measured
 =================== ================================================ ==========
 
 10 Release 1.1: macro clock gates
