@@ -477,6 +477,10 @@ CLOCK_SPEF_SS   ?= build/signoff/$(DESIGN)/parasitics/SS.spef
 CLOCK_SPEF_FF   ?= build/signoff/$(DESIGN)/parasitics/FF.spef
 CLOCK_CORNERS   := SS FF
 
+# Stream and hold registers stay this close to the registers' mean arrival,
+# in ps, by the lane specification's timing plan
+CLOCK_PORT_LIMIT := 30
+
 # The kit holds two SIMPLE_RVT_FF libraries, so the files are named by date
 # as the flow reads them.
 CLOCK_LIBS       = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE, \
@@ -488,7 +492,7 @@ CLOCK_LIBS       = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE, \
 # One corner: $(1) corner, $(2) output folder, $(3) optional edit script
 CLOCK_RUN_CORNER = CLOCK_CORNER=$(1) CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_SPEF=$(CLOCK_SPEF_$(1)) \
                    CLOCK_LIBS="$(strip $(call CLOCK_LIBS,$(1)))" CLOCK_SDC=constraints/func.sdc \
-                   CLOCK_REPORT=$(2)/$(1).txt CLOCK_EDIT=$(3) \
+                   CLOCK_REPORT=$(2)/$(1).txt CLOCK_EDIT=$(3) CLOCK_PORT_LIMIT=$(CLOCK_PORT_LIMIT) \
                    $(CLOCK_REPORT_RUN) scripts/clock_report.tcl > $(2)/$(1).log 2>&1
 
 .PHONY: clock_report clock_report_bad check_final
@@ -507,6 +511,9 @@ clock_report_bad: $(RESULTS)/6_final.gds
 	mkdir -p $(CLOCK_DIR)/bad
 	! $(call CLOCK_RUN_CORNER,SS,$(CLOCK_DIR)/bad,tests/cases/clock_unclocked.tcl)
 	grep "^CLOCK REPORT FAIL: .*reached by no clock" $(CLOCK_DIR)/bad/SS.log
+	mkdir -p $(CLOCK_DIR)/bad/late
+	! $(call CLOCK_RUN_CORNER,SS,$(CLOCK_DIR)/bad/late,tests/cases/clock_port_late.tcl)
+	grep "^CLOCK REPORT FAIL: .*from the clk register mean, over" $(CLOCK_DIR)/bad/late/SS.log
 
 # Pin order, utilization, macros, keep-outs and chains of the final layout
 check_final: $(RESULTS)/6_final.gds

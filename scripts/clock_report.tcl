@@ -45,7 +45,7 @@ proc finish {} {
 # ----------------------------------------------------------------------------
 
 set corner unknown
-foreach name {CLOCK_CORNER CLOCK_DATABASE CLOCK_LIBS CLOCK_SPEF CLOCK_SDC CLOCK_REPORT} {
+foreach name {CLOCK_CORNER CLOCK_DATABASE CLOCK_LIBS CLOCK_SPEF CLOCK_SDC CLOCK_REPORT CLOCK_PORT_LIMIT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fault "$name is not set"
   }
@@ -365,6 +365,10 @@ if {[dict exists $register_mean clk]} {
     line "Stream registers: %d behind the inputs, %d before the outputs." \
       [dict size $capturing] [dict size $launching]
     line "Largest distance from the clk register mean: %.1f ps. The farthest are:" [lindex $ranked 0 0]
+    if {[lindex $ranked 0 0] > $::env(CLOCK_PORT_LIMIT)} {
+      fault [format "stream register %s is %.1f ps from the clk register mean, over %s ps" \
+        [lindex $ranked 0 1] [lindex $ranked 0 0] $::env(CLOCK_PORT_LIMIT)]
+    }
     line ""
     line "%-48s %8s %8s" Pin Arrival Offset
     foreach entry [lrange $ranked 0 4] {
