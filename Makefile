@@ -113,7 +113,7 @@ CTS_FILES   := flow/config.mk flow/rc.tcl flow/clock_pre.tcl flow/clock_post.tcl
 
 STAMP_INPUTS_cts   = $(STAMPS)/place.hash $(CTS_FILES) tools/tools.mk
 STAMP_INPUTS_grt   = $(STAMPS)/cts.hash flow/global_route_pre.tcl flow/global_route_post.tcl
-STAMP_INPUTS_route = $(STAMPS)/grt.hash tools/route_repair.tcl
+STAMP_INPUTS_route = $(STAMPS)/grt.hash tools/route_repair.tcl flow/hold_recovery.tcl
 STAMP_INPUTS_final = $(STAMPS)/route.hash
 
 $(STAMPS)/cts.hash: $(STAMP_INPUTS_cts)
