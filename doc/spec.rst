@@ -283,6 +283,14 @@ table's words put behind clock gates of their own (change E, 152 um2), it
 counted 25,426 flops and 16,880 um2 of cells, so the die is 42,364 um2
 (run records 17 and 21).
 
+Release 3.0 keeps every set above and adds the pipeline registers of
+section 9.3 for the 800 ps clock. In it each dequantizer registers three
+partial products of the multiply at R 21 (O 29) and sums and clips them
+into the inverse transform's input register, and the luma transpose is
+first written at R 29. Synthesis of the 3.0 RTL at 800 ps counts 102,449
+cells and 27,408 flops (1,982 more), and 18,257 um2 of cells with every flop
+costed as SDFH, so the die is 297.594 x 150.930 um (44,916 um2, run 28).
+
 3 Job order and scoreboard
 ==========================
 
@@ -786,8 +794,8 @@ die of 288.954 x 146.610 um (42,364 um2), and the final utilization is
 58.1% (run 21). Release 3.0 must keep the die at or under 46,600 um2, which
 holds while the cells and macros come to at most 24,077 um2 (553 rows, a
 core of 298.62 x 149.31 um, a die of 302.94 x 153.63 um). Its cells and
-macros come to 23,150 um2, so the core is 293.274 x 146.610 um inside a die
-of 297.594 x 150.930 um (44,916 um2, run 27).
+macros come to 23,184 um2, so the core is 293.274 x 146.610 um inside a die
+of 297.594 x 150.930 um (44,916 um2, run 28).
 
 8.2 Macros and pins
 -------------------
