@@ -1019,29 +1019,33 @@ registers' mean arrival. Port budgets count from the mean clock arrival, so
 the tree keeps every stream and hold port register within 30 ps of it at SS
 and FF, against sign-off's limit of 5% of the period (40 ps). Release 2.0
 missed the 30 ps at SS, where three stall copies of u_ctrl were clocked
-35.0 ps after the mean through two BUFx2 buffers on their branch (run 23),
-so the tree of release 3.0 is built without BUFx2 buffers.
+35.0 ps after the mean through two BUFx2 buffers on their branch (run 23).
+In release 3.0 each region gate stands at the centre of its registers, the
+tree needs 2,256 buffers in place of about 6,400, and the farthest stream or
+hold register is 8.9 ps from the mean at SS and 8.0 ps at FF (run 29). The
+project's clock report fails a layout that passes 30 ps.
 
 9.6 Binding structures
 ----------------------
 
 The binding structures and their measured margins at SS are listed in the
-following table (run 27, sign-off timing).
+following table (run 29, sign-off's extraction, worst endpoint of each).
 
 =================== ================================================ ==========
 Structure           Plan                                             Margin
 =================== ================================================ ==========
-Stall               hold and res_ready meet at u_ctrl; the copies    to be
-                    drive their regions' clock-gate and SRAM         measured
+Stall               hold and res_ready meet at u_ctrl; the copies    +52.7 ps
+                    drive their regions' clock-gate and SRAM
                     enables
-Patch loop          Sum in two cycles, round, clip and residual in   to be
-                    one, write-back in the fourth                    measured
-Forward path        DCT ranks, quantizer, squarers and cost as in    to be
-                    release 2.0                                      measured
-Inverse DCT         Products and sums in stages of their own         to be
-                                                                     measured
-Ports               First and last stream flops beside their pins    to be
-                                                                     measured
+Patch loop          Sum in two cycles, round, clip and residual in   +31.7 ps
+                    one, write-back in the fourth
+Forward DCT         One butterfly rank per stage, as in release 2.0  +25.6 ps
+Quantizer and cost  Reciprocal multiply and squarers in two stages   +29.2 ps
+Inverse DCT         Products and sums in stages of their own         +35.3 ps
+CfL alpha units     Multiply and squarer in two stages each          +33.9 ps
+Ports               First and last stream flops beside their pins;   +27.0 ps,
+                    u_out's enables from res_ready as data           8.9 ps of
+                                                                     skew
 =================== ================================================ ==========
 
 10 Release 1.1: macro clock gates
