@@ -11,44 +11,45 @@ Thebe-IRD integration notes
 
 Thebe-IRD is one filter-intra and chroma-from-luma rate-distortion lane of an
 8K AV1 encoder, hardened as one flat ASAP7 block, ``thebe_ird``, with seven
-SRAM macros. Its core clock ``clk`` runs at 909 ps (1.10 GHz) and its APB
+SRAM macros. Its core clock ``clk`` runs at 800 ps (1.25 GHz) and its APB
 clock ``pclk`` at 5 ns, asynchronous to it. The lane abuts the encoder's
 mode-decision controller on its south edge. Function, streams and registers
 are specified in the Thebe-IRD interface specification, and floorplan and
 clocking in the Thebe-IRD lane specification.
 
-These notes go with the hand-off views of release 2.0 (section 9). Layout
-figures are those of run 23, which built the layout and the views of
-commit 2fa5405 with ``make signoff``. Releases 1.0 and 1.1 have other
-outlines and pin positions, and section 11 gives what changes from them.
+These notes go with the hand-off views of release 3.0 (section 9). Layout
+figures are those of run 29, in which ``make signoff`` at commit 2b2a0b4
+rebuilt the layout of commit a22b9a4 and its views. Releases 1.0 to 2.0
+have other outlines and pin positions, and section 11 gives what changes
+from them.
 
 2 Outline and pins
 ==================
 
-The die is a 2:1 rectangle of 288.954 x 146.610 um (42,364 um2) with its
-origin at the south-west corner, and the core is 284.634 x 142.290 um. The
+The die is a 2:1 rectangle of 297.594 x 150.930 um (44,916 um2) with its
+origin at the south-west corner, and the core is 293.274 x 146.610 um. The
 seven macros stand in a row along the north edge, and the cells fill the
-rest of the core at 57.9% utilization (run 23).
+rest of the core at 58.0% utilization (run 29).
 
 Each signal pin is a 0.024 x 0.084 um shape on the die edge, centred on a
 routing track. The 260 stream pins are on the south edge in M5, in the
 controller's order, spread from 10 um inside each corner at a pitch of about
-1.04 um. The other 104 pins are on the west edge in M4, with clk at its
+1.07 um. The other 104 pins are on the west edge in M4, with clk at its
 middle. The pin-order file (``thebe_ird_pin_order.txt``) lists each pin with
 its edge, south pins from west to east and west pins from south to north, and
 never changes after the first layout. The groups are listed in the following
-table, with the pin centres of the views of run 23.
+table, with the pin centres of the views of run 29.
 
 ============= ==== ===== ===== ============================================ ================
 Group         Pins Edge  Layer Order along the edge                         Centres (um)
 ============= ==== ===== ===== ============================================ ================
-Handshakes    4    south M5    blk_valid, blk_ready, res_valid, res_ready   x 10.0 to 13.1
-Stream data   256  south M5    For each byte b from 0 to 15, blk_data[8b]   x 14.2 to 278.9
+Handshakes    4    south M5    blk_valid, blk_ready, res_valid, res_ready   x 10.0 to 13.2
+Stream data   256  south M5    For each byte b from 0 to 15, blk_data[8b]   x 14.3 to 287.6
                                to [8b+7], then res_data[8b] to [8b+7]
-Control, scan 20   west  M4    hold, rst_n, scan_en, test_mode, then        y 5.0 to 70.3
+Control, scan 20   west  M4    hold, rst_n, scan_en, test_mode, then        y 5.0 to 72.4
                                scan_in[i] and scan_out[i] for i from 0 to 7
-Core clock    1    west  M4    clk                                          y 73.3
-APB           83   west  M4    pclk, presetn, apb_psel, apb_penable,        y 76.3 to 141.6
+Core clock    1    west  M4    clk                                          y 75.5
+APB           83   west  M4    pclk, presetn, apb_psel, apb_penable,        y 78.4 to 145.9
                                apb_pwrite, apb_paddr[0] to [11],
                                apb_pwdata[0] to [31], apb_prdata[0] to
                                [31], apb_pready, apb_pslverr
@@ -62,7 +63,7 @@ abstract blocks M1 to M7 over the whole die and shows the supply pins on M9.
 
 M8 is neither blocked nor a pin in the abstract, although it carries the mesh
 straps of the lane, 1.6 um wide and 2.7 um apart from y = 4.16 um to
-141.86 um, over the macro row as well. The top must place an M8 routing
+147.26 um, over the macro row as well. The top must place an M8 routing
 blockage over the outline, or keep any M8 of its own on the straps of the
 same net. Nor may the top route signals across the lane on M9, where 1.1 um
 gaps separate the supply pins.
@@ -78,9 +79,8 @@ M2 join M5 and M6 straps, and M7 straps carry these up to a mesh of M8 and M9
 straps, 1.6 um wide at a pitch of 5.4 um for each rail. The macros bring
 their supplies up on M4 and have M5 to M7 straps of their own, which join
 the mesh's M8 over them. The supply pins are the M9 straps, running from
-y = 2.151 um to 144.459 um: 52 of VDD centred at x = 6.86 + 5.4 k um for k
-from 0 to 51, and 53 of VSS at x = 4.16 + 5.4 k um for k from 0 to 52 (views
-of run 23).
+y = 2.151 um to 148.779 um: 54 of VDD centred at x = 6.86 + 5.4 k um and 54
+of VSS at x = 4.16 + 5.4 k um, for k from 0 to 53 (views of run 29).
 
 4.2 Feed points and IR drop
 ---------------------------
@@ -89,24 +89,31 @@ The static IR analysis assumes that the chip feeds each rail through
 microbumps on a 50 um grid, with VDD bumps at (25 + 50 i, 25 + 50 j) um and
 VSS bumps at (50 + 50 i, 50 + 50 j) um from the die origin. Each bump is taken
 as a 16 um pad that feeds its rail as an ideal supply at each crossing of the
-rail's M8 and M9 straps under it. That gives 162 feed points on VDD (18
-bumps) and 70 on VSS (10 bumps), which ``scripts/bump_sources.py`` writes
-into the sign-off configuration from the final DEF. A chip whose bumps lie
-elsewhere must repeat the analysis with its own feed points. The drop in the
-bumps and the package adds to that of the lane, so the specification's 3%
-must be divided between the lane and the chip.
+rail's M8 and M9 straps under it. Sign-off's configuration holds 162 feed
+points on VDD (18 bumps) and 70 on VSS (10 bumps), which
+``scripts/bump_sources.py`` wrote from the final DEF of release 2.0. On the
+final DEF of run 29 the script gives the same 162 points on VDD and 84 on
+VSS, because the taller die now reaches the row of VSS bumps at y = 150 um,
+whose pads add 14 crossings at y = 144.56 um. The analysis of run 29 left
+these out. Fewer feed points can only raise the drop, so its VSS figure is
+pessimistic for this bump map. A chip whose bumps lie elsewhere must repeat
+the analysis with its own feed points. The drop in the bumps and the package
+adds to that of the lane, so the specification's 3% must be divided between
+the lane and the chip.
 
-The results of run 23 are listed in the following table.
+The results of run 29 are listed in the following table.
 
 ==== ================ ====================================== ==============
 Rail Worst drop       Location                               Macros
 ==== ================ ====================================== ==============
-VDD  0.68% (4.8 mV)   Cells near the north edge, at (170.9,  At most 2.4 mV
-                      142.8) um, between the register files
-VSS  1.18% (8.3 mV)   The same cells, at (170.9, 142.6) um   At most 4.6 mV
+VDD  1.28% (9.0 mV)   Macro clock branch buffers near the    At most 2.9 mV
+                      north edge, at (137.1, 148.2) um,
+                      between the Cb and Cr line buffers
+VSS  1.38% (9.6 mV)   A clock leaf buffer at (102.9, 103.7)  At most 5.5 mV
+                      um, just south of u_edge.u_line_y1
 ==== ================ ====================================== ==============
 
-Each register file draws about 4.25 mW in the analysis (2.75 mW from its
+Each register file draws about 4.6 mW in the analysis (3.1 mW from its
 Liberty view and the specification's 1.5 mW) through a footprint 8.4 um
 wide. The mesh's M8 runs over the macro row, so the current reaches each
 macro sideways from the nearest bumps.
@@ -116,10 +123,10 @@ macro sideways from the nearest bumps.
 
 The specification estimates 2.0 mW for each 256x64 and 64x256 macro and
 1.5 mW for each 128x64, 13.0 mW for the seven. With the activity of the
-workload run at TT, the power check of run 23 counted 54.9 mW for the lane,
-of which 19.6 mW in the macros (13.0 mW of it the estimates), 13.6 mW in
-the registers, 12.1 mW in combinational cells and 9.6 mW in the clock
-network. Each macro port is clocked through its own gate, which its
+workload run at TT and 800 ps, the power check of run 29 counted 66.3 mW
+for the lane, of which 20.3 mW in the macros (13.0 mW of it the estimates),
+18.5 mW in the registers, 14.6 mW in combinational cells and 12.9 mW in the
+clock network. Each macro port is clocked through its own gate, which its
 access term enables, so the macros' Liberty views charge their clock energy
 only on the edges of an access. The macros' power comes from their Liberty
 views and these estimates, so the totals and the IR figures are estimates.
@@ -134,33 +141,34 @@ uses the functional mode. The modes are listed in the following table.
 ===== ======= ================== ======= =========
 Mode  clk     pclk               scan_en test_mode
 ===== ======= ================== ======= =========
-func  909 ps  5 ns, asynchronous 0       0
+func  800 ps  5 ns, asynchronous 0       0
 shift 10 ns   10 ns, same edges  1       1
 ===== ======= ================== ======= =========
 
 The constraints count port budgets from a reference register nearest the
 mean clock arrival. Its insertion delay from the clock pin, with 5% derates,
-comes from ``make check_liberty`` (views of run 23), the arrivals at all
-registers from ``make clock_report`` (run 23), and the largest distance of
-a port register from the mean from sign-off (run 23). The figures are
-listed in the following table, in ps.
+comes from ``make check_liberty`` (views of run 29), the arrivals at all
+registers from ``make clock_report`` (run 29), and the largest distance of
+a port register from the mean from sign-off's port skew check (run 29). The
+figures are listed in the following table, in ps.
 
 ===== ====== ========= ========= ======== ======== ======== =========
 Clock Corner Reference Reference Register Register Register Port
              late      early     minimum  mean     maximum  registers
 ===== ====== ========= ========= ======== ======== ======== =========
-clk   SS     508.6     436.7     480.3    493.4    528.4    35.0
-clk   FF     276.6     239.4     257.8    269.5    280.1    10.6
-pclk  SS     181.4     156.0     180.0    186.0    188.1    6.0
-pclk  FF     94.2      82.2      95.5     96.9     99.6     2.7
+clk   SS     473.1     402.5     431.5    442.3    459.8    8.9
+clk   FF     262.8     226.2     235.5    247.6    257.8    7.9
+pclk  SS     168.7     145.5     172.0    176.6    179.0    3.6
+pclk  FF     85.7      74.7      85.4     89.4     90.9     2.9
 ===== ====== ========= ========= ======== ======== ======== =========
 
-The specification's limit for the stream registers is 30 ps from the mean.
-The nine macro clock pins hang on branches that the flow builds behind the
-RTL's clock gates (lane specification, section 10.2), and lie from -9.5 to +8.2 ps of the registers' mean at SS and from -7.1 to
-+3.0 ps at FF.
-The Liberty model carries the insertion delay as clock-tree path arcs
-(section 9.2), which the top's clock tree balances against.
+The specification's limit for the stream and hold registers is 30 ps from
+the mean, and the clock report puts all 526 of them within 8.9 ps at SS and
+8.0 ps at FF (run 29). The nine macro clock pins hang on branches that the
+flow builds behind the RTL's clock gates (lane specification, section 10.2),
+and lie from -11.2 to +12.1 ps of the registers' mean at SS and from -6.1 to
++7.5 ps at FF. The Liberty model carries the insertion delay as clock-tree
+path arcs (section 9.2), which the top's clock tree balances against.
 
 6 Port timing
 =============
@@ -187,9 +195,9 @@ scan_out                             clk   360      0        10
 
 The scan inputs are budgeted on pclk for setup, because two chains start on
 APB flops, and on clk for hold. rst_n and presetn are asynchronous and reach
-only their synchronizers, within 909 ps of the pin, with no hold or removal
+only their synchronizers, within 800 ps of the pin, with no hold or removal
 check. The crossings between clk and pclk lie inside the lane and are
-bounded to 909 ps there. In the shift mode each port has 2,000 ps of the
+bounded to 800 ps there. In the shift mode each port has 2,000 ps of the
 10 ns period.
 
 6.2 Budgets at the pins
@@ -199,42 +207,43 @@ A top that times the lane by its Liberty model counts from the edge at the
 lane's clk pin, with the neighbour's registers clocked one insertion delay
 later, like the reference register. An input budget therefore grows by the
 late insertion delay and an output budget shrinks by the early one, as listed
-in the following table in ps (views of run 23).
+in the following table in ps (views of run 29).
 
 ============== ======== ======== ======== ========
 Ports          SS max   SS min   FF max   FF min
 ============== ======== ======== ======== ========
-Stream inputs  868.6    436.7    636.6    239.4
-Stream outputs -76.7    -508.6   120.6    -276.6
-hold           958.6    436.7    726.6    239.4
-APB inputs     2,681.4  156.0    2,594.2  82.2
-APB outputs    2,344.0  -181.4   2,417.8  -94.2
+Stream inputs  833.1    402.5    622.8    226.2
+Stream outputs -42.5    -473.1   133.8    -262.8
+hold           923.1    402.5    712.8    226.2
+APB inputs     2,668.7  145.5    2,585.7  74.7
+APB outputs    2,354.5  -168.7   2,425.3  -85.7
 ============== ======== ======== ======== ========
 
 ``make check_liberty`` times the Liberty model as one cell in a top with these
 budgets, the same drivers and loads and 5% derates. Each port group meets
-its budgets at both corners, with the least slack at the stream inputs' hold
-at FF (10.3 ps) and the APB inputs' hold at FF (11.3 ps), and each group's
-worst slack lies within 1.6 ps of the block's own timing (views of run
-23).
+its budgets at both corners, with the least slack at the APB inputs' hold at
+FF (10.5 ps) and the stream inputs' hold at FF (11.8 ps), and each group's
+worst slack lies within 2.0 ps of the block's own timing (views of run 29).
 
 6.3 Hold at the stream inputs
 -----------------------------
 
 The specification's minimum input delay of 0 ps means that the neighbour
 must not change blk_valid, blk_data or res_ready before the lane's mean clock
-arrival. The lane's own timing of the final layout leaves +10.2 ps of hold
-slack on that budget at FF (blk_data[62], run 23). Counted from the rising
-edge at the lane's clk pin, the inputs must hold at least as long as listed
-in the following table. Each figure is the early insertion delay less the
-hold slack, in the lane's own timing and in the Liberty model, and the
+arrival. The lane's own timing of the final layout leaves +12.0 ps of hold
+slack on that budget at FF (blk_data[121], run 29). Sign-off, which resolves
+the budget against a reference register of its own at each corner, found
++8.1 ps on the same path, the least hold slack in the lane. Counted from the
+rising edge at the lane's clk pin, the inputs must hold at least as long as
+listed in the following table. Each figure is the early insertion delay less
+the hold slack, in the lane's own timing and in the Liberty model, and the
 larger of the two applies.
 
 ====== =========== ======= ==============================================
 Corner Lane timing Liberty Source
 ====== =========== ======= ==============================================
-SS     401.4 ps    401.5   436.7 less 35.3 (lane) or 35.2 (Liberty)
-FF     229.2 ps    229.2   239.4 less 10.2 (lane) or 10.3 (Liberty)
+SS     373.2 ps    373.4   402.47 less 29.26 (lane) or 29.05 (Liberty)
+FF     214.1 ps    214.3   226.16 less 12.02 (lane) or 11.81 (Liberty)
 ====== =========== ======= ==============================================
 
 6.4 Derates
@@ -317,23 +326,26 @@ bit 0 is low, with no job in the lane. Hold does not block table writes.
 Full scan uses eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. In
 the shift mode ``scan_en`` and ``test_mode`` are high, clk and pclk run on
 one 10 ns waveform, and the clock gates pass their clocks. The chains of
-run 23, stitched by location and clock net after placement, are listed in
+run 29, stitched by location and clock net after placement, are listed in
 the following table.
 
 ======= ============ ============================================== ========
 Chains  Flops        Content                                        Inverts
 ======= ============ ============================================== ========
-0 to 5  3,176 each   clk flops                                      No
-6       3,176        14 pclk flops, a lockup latch, 3,162 clk flops No
-7       3,176        61 pclk flops, a lockup latch, 3,115 clk flops No
+0, 4    3,423 each   clk flops                                      Yes
+1 to 3  3,424 each   clk flops                                      No
+5       3,424        clk flops                                      No
+6       3,424        17 pclk flops, a lockup latch, 3,407 clk flops No
+7       3,424        58 pclk flops, a lockup latch, 3,366 clk flops No
 ======= ============ ============================================== ========
 
 The scan flop has only an inverted output, so a chain with an odd number of
-flops would invert, and none does. The lockup latches open on the falling
+flops inverts, and the tester must expect chains 0 and 4 to return the
+complement of what was shifted in. The lockup latches open on the falling
 edge of pclk, and the 18 synchronizer flops stay out of the chains. ``make
-scan_sim`` flushed all eight chains of the final netlist on run 23. The
-rate table lies in the chains, so after scan test both resets are applied
-and the table rewritten.
+scan_sim`` flushed all eight chains of the final netlist on run 29, with
+chains 0 and 4 inverting. The rate table lies in the chains, so after scan
+test both resets are applied and the table rewritten.
 
 9 Views
 =======
@@ -346,7 +358,7 @@ into ``build/views/``, where two builds from one layout gave byte-identical
 files. The LEF, Liberty and SDC files name ``make views`` as their generator
 in their header. ``make update_views`` copies the LEF and Liberty files into
 ``views/``, where sign-off holds them equal to the rebuilt ones. The views
-are listed in the following table (views of run 23).
+are listed in the following table (views of run 29).
 
 ===================== ======================= ==========================================
 View                  File                    Content
@@ -355,10 +367,10 @@ GDS                   thebe_ird.gds           Final layout from ``make final``
 LEF abstract          thebe_ird.lef           Outline, pins and blockages
 Liberty               thebe_ird_SS.lib        Functional timing model at SS
 Liberty               thebe_ird_FF.lib        Functional timing model at FF
-Netlist               thebe_ird.v             110,386 cells and 7 macros, no fill,
+Netlist               thebe_ird.v             119,247 cells and 7 macros, no fill,
                                               decap or tap cells
-Netlist with supplies thebe_ird_pg.v          245,700 cells and 7 macros, with supplies
-Parasitics            thebe_ird_SS.spef       119,994 nets, also as thebe_ird_FF.spef
+Netlist with supplies thebe_ird_pg.v          265,756 cells and 7 macros, with supplies
+Parasitics            thebe_ird_SS.spef       128,881 nets, also as thebe_ird_FF.spef
 Constraints           thebe_ird_func.sdc      Functional mode, resolved on the layout
 Constraints           thebe_ird_shift.sdc     Shift mode, resolved on the layout
 Pin order             thebe_ird_pin_order.txt Copy of ``flow/pin_order.txt``
@@ -373,8 +385,8 @@ single model, so the SS and FF parasitics are identical, and the fast corner
 has no minimum RC of its own.
 
 The constraint files stand alone. They name one register near the mean
-arrival as the reference pin for both corners (u_in.luma_p[525] for
-clk, u_apb.apb_prdata[30] for pclk), and either corner can read them.
+arrival as the reference pin for both corners (u_in.luma_receive[32] for
+clk, u_apb.table_address[2] for pclk), and either corner can read them.
 Times are in ps.
 
 9.2 Liberty model
@@ -386,17 +398,17 @@ session with both gives the fast model the slow clock-to-output. The model
 comes from the functional constraints without the port driver, so each arc
 starts at the pin and the top counts its own driver once. A few values, at
 zero input transition and the smallest load of each table, are listed in the
-following table in ps (views of run 23).
+following table in ps (views of run 29).
 
 =========== ======================================= ============== ==============
 Pins        Arc                                     SS             FF
 =========== ======================================= ============== ==============
-clk         Insertion, rising edge, least to most   430.5 to 505.9 237.5 to 269.9
-clk         Minimum period                          893.7          585.0
-blk_data    Hold to clk                             245.6 to 418.7 158.4 to 234.7
-blk_ready   Clock-to-output, early to late          740.9 to 773.4 395.4 to 408.2
-res_data    Clock-to-output, early to late          578.1 to 738.4 307.2 to 386.1
-apb_prdata  Clock-to-output, early to late          273.1 to 319.1 138.8 to 158.0
+clk         Insertion, rising edge, least to most   410.2 to 458.4 225.5 to 258.7
+clk         Minimum period                          780.8          545.3
+blk_data    Hold to clk                             278.7 to 369.9 170.8 to 214.1
+blk_ready   Clock-to-output, early to late          645.3 to 672.0 340.3 to 354.1
+res_data    Clock-to-output, early to late          554.9 to 666.9 299.4 to 354.8
+apb_prdata  Clock-to-output, early to late          264.9 to 320.3 132.9 to 156.4
 =========== ======================================= ============== ==============
 
 Each clock-to-output arc appears twice, and the group with an ``sdf_cond``
@@ -405,14 +417,14 @@ functional mode holds them at 0, and apb_penable has none because the slave
 starts a transfer in its setup phase and never reads it. rst_n and presetn
 have setup arcs only. The model leaves out the bounds on the crossings
 between clk and pclk, which lie inside the lane and were signed off there
-(run 23). Its area attribute is 23,179.4 um2, less than the die, so the
+(run 29). Its area attribute is 24,662.6 um2, less than the die, so the
 top takes the size of the lane from the LEF.
 
 9.3 Checks of the views
 -----------------------
 
 ``make check_views`` runs two checks, and both passed on the views of run
-23. ``check_pins`` holds the LEF and final DEF pins to the pin-order file
+29. ``check_pins`` holds the LEF and final DEF pins to the pin-order file
 by edge, layer and order. ``check_liberty`` holds the worst slack of each
 port group in the Liberty model within 3 ps of the block's own timing.
 ``make check_views_bad`` shows each failing on its bad input.
@@ -420,28 +432,26 @@ port group in the Liberty model within 3 ps of the block's own timing.
 10 Open items
 =============
 
-Release 2.0 is signed off: the layout of run 23 passed sign-off, and
-run 24 rebuilt it from a clean checkout of commit dfa7a79 and passed the
-release bars. The items that the chip's integration must allow for are listed
-in the following table.
+The layout of run 29 passed sign-off (SIGNOFF PASS, 29 checks) and all 11
+of the project's own checks. Release 3.0 has not yet been rebuilt from a
+clean checkout, and the release bars have not been run on it. The items that
+the chip's integration must allow for are listed in the following table.
 
 =================== ==================================================== ===========
 Item                Figure                                               Run
 =================== ==================================================== ===========
-Stream input hold   +10.2 ps at FF on the 0 ps minimum budget, in the    23
-                    lane's own timing (section 6.3)
-Port registers      The stall copies of u_ctrl are clocked 35.0 ps after 23
-                    the registers' mean at SS, over the 30 ps of the
-                    lane specification's timing plan. Sign-off's limit
-                    (5% of the period) and the budgets of section 6 are
-                    met
-M8 in the abstract  Neither blocked nor a pin (section 3)                Views of 23
-Macro views         Typical timing views only, derated by 10% at SS and  23
+Stream input hold   +12.0 ps at FF on the 0 ps minimum budget in the     29
+                    lane's own timing, and +8.1 ps in sign-off's
+                    timing (section 6.3)
+Scan inversion      Chains 0 and 4 invert (section 8)                    29
+M8 in the abstract  Neither blocked nor a pin (section 3)                Views of 29
+Macro views         Typical timing views only, derated by 10% at SS and  29
                     FF. Power and IR drop are estimates
-IR drop             1.18% of the specification's 3% in the lane, with    23
-                    ideal supplies at the assumed bumps (section 4.2)
-DRC                 Judged on 87 of the die's 435 windows. 81,972        23
-                    markers in 14 rules that stock blocks also break
+IR drop             1.38% of the specification's 3% in the lane, with    29
+                    ideal supplies at the assumed bumps. The VSS bumps
+                    at y = 150 um were left out (section 4.2)
+DRC                 Judged on 96 of the die's 480 windows. 84,788        29
+                    markers in 16 rules that stock blocks also break
                     were not judged
 =================== ==================================================== ===========
 
@@ -459,6 +469,11 @@ commit builds both layouts. Their LEF and Liberty views are kept under
 ``views/1.0/`` and ``views/1.1/``, and their integration notes, with the
 figures of runs 10 and 13, are those of their commits. Release 1.1 has the
 outline, pins and LEF abstract of 1.0.
+
+Release 2.0 is built by commit dfa7a79 (tag v2.0) with ``make signoff``
+from a clean checkout, which rebuilt the layout of run 23 byte for byte
+(run 24). Its LEF and Liberty views are kept under ``views/2.0/``, and its
+integration notes, with the figures of run 23, are those of its commit.
 
 11.2 Changes in release 2.0
 ---------------------------
@@ -503,3 +518,60 @@ interface specification forbids (design review R36). It holds for 1.0 and
 moving on the edge where the core reset takes hold (design review R39).
 After scan shift the lane needs a core reset and the rate table written
 again (interface specification, section 1).
+
+11.3 Changes in release 3.0
+---------------------------
+
+Release 3.0 runs the core clock at 800 ps (1.25 GHz) in place of 909 ps,
+with the function of 2.0 checked against the same reference model. The
+controller's input and output delays stay at 360 ps on the streams and
+450 ps on hold, so 440 ps and 350 ps of each period are left inside the
+lane, against 549 ps and 459 ps in 2.0. The changes that the chip sees are
+listed in the following table.
+
+=================== ============================== ==============================
+Item                Release 2.0                    Release 3.0
+=================== ============================== ==============================
+Core clock          909 ps (1.10 GHz)              800 ps (1.25 GHz)
+Die                 288.954 x 146.610 um, 42,364   297.594 x 150.930 um, 44,916
+                    um2                            um2
+Core                284.634 x 142.290 um           293.274 x 146.610 um
+Macro row, west end x 56.052 um                    x 60.372 um
+Stream pins, south  x 10.0 to 278.9 um             x 10.0 to 287.6 um
+Control and scan,   y 5.0 to 70.3 um               y 5.0 to 72.4 um
+west
+clk, west           y 73.3 um                      y 75.5 um
+APB, west           y 76.3 to 141.6 um             y 78.4 to 145.9 um
+Supply pins on M9   52 VDD, 53 VSS                 54 VDD, 54 VSS
+Scan chains         3,176 flops each, none         3,423 or 3,424 flops, chains
+                    inverting                      0 and 4 inverting
+Stream input hold   401.5 ps at SS, 229.2 ps at FF 373.4 ps at SS, 214.3 ps at FF
+from the clk pin
+Power, workload at  54.9 mW at 909 ps              66.3 mW at 800 ps
+TT
+Static IR drop      1.18% (VSS)                    1.38% (VSS)
+Stream and hold     35.0 ps                        8.9 ps
+registers from the
+mean clock (SS)
+=================== ============================== ==============================
+
+The outline follows the lane specification's rule for the larger cell area
+of 3.0 (section 8.1). The macro row keeps its order and orientations along
+the north edge (section 8.2) and moves with the die, 4.32 um north and
+4.32 to 4.70 um east. The pins keep their order, layers, sides and
+shapes, and the pin-order file is unchanged, but their positions spread
+with the longer edges. Every south pin moves east, from 0 um for blk_valid
+to 8.64 um for res_data[127], and every west pin moves north, from 0 um for
+hold to 4.32 um for apb_pslverr (2.16 um for clk), each by more the farther
+it lies from the south-west corner. A top built for 2.0 therefore needs the
+new abstract and the new Liberty models.
+
+The pipeline changes of the lane specification (section 9.3) add 1,982
+registers inside the reconstruction, CfL and edge units, 27,408 in all, and
+take their cycles from each unit's own unused part of the window. Every port
+cycle stays as in 2.0, with one job every 96 unstalled cycles and the first
+result beat at cycle 40 of window n + 4, and so do the stall, the resets
+and the register map. The one change beside a port is in u_out, whose
+output register and skid buffer now take res_ready as data through enable
+multiplexers, where 2.0 had clock gates inferred by synthesis. The testbench measured 96 cycles a block on the workload at
+800 ps (run 29).
