@@ -64,6 +64,17 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
                                                                                         buffered; port registers 35.0 ps
 24   dfa7a79  Release          +23.8      0         +8.9      1        0     18,360     Clean checkout: PASS, 11 own
                                                                                         checks; release bars 30 passed
+25   4d96ed3  STA at 800 ps    -85.2      -47,150   -         -        -     -          Release 2.0 layout at 800 ps:
+                                                                                        1,436 ends fail, by structure
+26   c6ad691  GDS, sign-off    +9.5       0         +8.2      5        0     -          2.0 RTL meets 800 ps by repair
+     (trial)  in part                                                                   alone; macro row and branch
+                                                                                        fixes
+27   45d70a1  GDS, flow        +2.1       0         -         8        0     -          3.0 RTL: SLVT share halves;
+                                                                                        global route overflows
+28   a22b9a4  Global route     +12.7      0         -         0        -     -          Density 55%: first global
+                                                                                        route ends without overflow
+29   2b2a0b4  make signoff     +25.6      0         +8.1      0        0     19,843     3.0 signed off, 29 passed, 11
+                                                                                        own checks; 66.3 mW
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -86,4 +97,9 @@ the flow of its commit and gives sign-off's figures of slack, clocks and
 electrical only. Runs 21 to 23 give sign-off's figures, as run 10. The
 overflow of run 23 is that of the first global route, one edge over by one
 track; the reroutes after the repairs left none. Run 24 rebuilt the layout
-of run 23 from a clean checkout, byte for byte, and gives its figures.
+of run 23 from a clean checkout, byte for byte, and gives its figures. Run
+25 is STA of run 23's layout at 800 ps with sign-off's extraction, run 26
+built release 2.0's RTL at 800 ps in a worktree of its own (its commit is
+the RTL's, with the 800 ps constraints and the two flow fixes of its
+record), and runs 27 and 28 give the flow's own figures. Run 29 gives
+sign-off's figures, as run 10.
