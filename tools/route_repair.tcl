@@ -8,7 +8,7 @@
 # With HOLD_RECOVERY_MARGIN set, hold buffers that the extracted wires made
 # unnecessary come out first, in a session that places and routes the edited
 # nets, and the routed repair then mends whatever hold that leaves short.
-# Release 3.0 is built without it.
+# tools.mk sets it to 10 ps.
 if {[info exists ::env(HOLD_RECOVERY_MARGIN)] && $::env(HOLD_RECOVERY_MARGIN) ne ""} {
   source flow/cells.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -23,6 +23,11 @@ ROUTER_THREADS  := 6
 export CTS_ARGS              := -repair_clock_nets -max_skew 40
 export POST_DETAIL_ROUTE_TCL := tools/route_repair.tcl
 
+# Hold buffers that the extracted wires made unnecessary come out after
+# detailed routing when their paths keep this hold margin in ps without them
+# (flow/hold_recovery.tcl); the routed repair then mends what falls short.
+export HOLD_RECOVERY_MARGIN  := 10
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
