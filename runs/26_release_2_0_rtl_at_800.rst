@@ -18,9 +18,9 @@ first attempt, and both were fixed before the second.
 
 Synthesis at 800 ps counted 97,262 cells (20,074 um2), and the outline rule
 gave a die of 290.574 x 147.420 um. Detailed routing then stopped with 238
-shorts and spacing faults, all along the pin edge of residual buffer B::
-
-    [WARNING DRT-9910] 238 violations are left after 4 rounds; this layout does not close.
+shorts and spacing faults left after its four rounds, all along the pin
+edge of residual buffer B (the router's line is quoted in "Thebe-IRD tool set",
+section 5 "Log excerpts").
 
 On this outline buffer B's west edge stood at x = 180.102 um, where an M3
 track (180.117) and an M5 track (180.120) fall inside its 24 nm pins, and

@@ -32,16 +32,19 @@ Setup at global route (flow)            +8.6 ps     +10.0 ps     +12.7 ps
 
 The density of 55% was kept (a22b9a4), since it gave the larger slack at
 global route. With it the layer usage at the end of the first global route
-was::
+was as in the following table, with no overflowed edge on any layer (the
+router's report is quoted in "Thebe-IRD tool set", section 5 "Log excerpts").
 
-    [INFO GRT-0096] Final congestion report:
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M2              851934        155759           18.28%             0 /  0 /  0
-    M4             1042164        362350           34.77%             0 /  0 /  0
-    M6              691575        226544           32.76%             0 /  0 /  0
-    Total          5675726       1408049           24.81%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (134.5, 115.1) (136.8, 117.4) um: 96% of what detailed routing can fill
+======= ========= ========= =========
+Layer   Resource  Demand    Usage
+======= ========= ========= =========
+M2        851,934   155,759    18.28%
+M4      1,042,164   362,350    34.77%
+M6        691,575   226,544    32.76%
+Total   5,675,726 1,408,049    24.81%
+======= ========= ========= =========
 
-The tightest gcells lie in the channel between the Cb and Cr line buffers,
-among their pins. Each trial is one placement; whether zero overflow holds
+The tightest gcells, between (134.5, 115.1) and (136.8, 117.4) um, were
+filled to 96% of what detailed routing can fill; they lie in the channel
+between the Cb and Cr line buffers, among their pins. Each trial is one placement; whether zero overflow holds
 for other placer seeds was not tried.

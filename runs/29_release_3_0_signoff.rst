@@ -75,15 +75,11 @@ Many hold buffers put in before routing have slack to spare once the wires
 are extracted: with the flow's extraction at FF in the functional mode,
 4,050 of them kept 20 ps or more on their paths beyond their own delay. flow/hold_recovery.tcl takes
 such buffers out after routing, and the routed repair mends what falls
-short. A trial on the layout of run 28, in a worktree, gave::
-
-    Hold recovery round 1: 4357 buffers chosen
-    Hold recovery round 2: 133 buffers chosen
-    Hold recovery: 4490 of 8441 hold buffers taken out, margin 10 ps
-    [INFO RCX-0910] Routed: setup slack 19.537, total 0.000, hold slack -15.970, pins at or over limits 0.
-    [INFO RSZ-0032] Inserted 2479 hold buffers.
-
-so 6,434 hold buffers remained, with setup +19.2 ps, hold +8.7 ps and no
+short. A trial on the layout of run 28, in a worktree, took out 4,490 of
+8,441 hold buffers in two rounds (4,357 and 133) at a 10 ps margin, which
+left hold at -16.0 ps and setup at +19.5 ps on the extracted wires; the
+routed repair then put 2,479 back (the log lines are quoted in "Thebe-IRD
+tool set", section 5 "Log excerpts"), so 6,434 hold buffers remained, with setup +19.2 ps, hold +8.7 ps and no
 routing violation in the flow's figures. The recovery came after this run's
 layout and was not signed off, so release 3.0 is built without it; it runs
 when HOLD_RECOVERY_MARGIN is set. The first trial without the platform's
