@@ -72,7 +72,7 @@ UNIT_AREA_LEFS  := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7
                    $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,\
                    $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-.PHONY: unit_area
+.PHONY: unit_area ir_sources
 
 unit_area: $(UNIT_AREA_DIR)/units.txt
 	cat $<
@@ -464,6 +464,13 @@ scan_sim: $(SCAN_DIR)/chains.txt $(SCAN_DIR)/sim/$(SCAN_TOP)
 	@$(SCAN_DIR)/sim/$(SCAN_TOP) +verilator+rand+reset+2 $$(cat $<) > $(SCAN_DIR)/run.log 2>&1; \
 	status=$$?; grep -E "^(chain|SCAN)" $(SCAN_DIR)/run.log; \
 	test $$status -eq 0 && grep -q "^SCAN PASS" $(SCAN_DIR)/run.log
+
+# Feed points of the static IR analysis under the assumed supply bumps, from
+# the final DEF, for the [power] sources of the sign-off configuration
+ir_sources: $(RESULTS)/6_final.def
+	$(PYTHON) scripts/bump_sources.py $< \
+	  --die $$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $<) > build/ir_sources.toml
+	@echo "wrote build/ir_sources.toml"
 
 # SLVT share of the placed cells
 slvt: $(SLVT_LAYOUT)

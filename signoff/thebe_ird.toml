@@ -240,7 +240,11 @@ sources.VSS = [
   ["M9", 203.960, 106.760], ["M9", 247.160, 95.960], ["M9", 247.160, 101.360],
   ["M9", 247.160, 106.760], ["M9", 252.560, 95.960], ["M9", 252.560, 101.360],
   ["M9", 252.560, 106.760], ["M9", 257.960, 95.960], ["M9", 257.960, 101.360],
-  ["M9", 257.960, 106.760],
+  ["M9", 257.960, 106.760], ["M9", 47.360, 144.560], ["M9", 52.760, 144.560],
+  ["M9", 95.960, 144.560], ["M9", 101.360, 144.560], ["M9", 106.760, 144.560],
+  ["M9", 144.560, 144.560], ["M9", 149.960, 144.560], ["M9", 155.360, 144.560],
+  ["M9", 193.160, 144.560], ["M9", 198.560, 144.560], ["M9", 203.960, 144.560],
+  ["M9", 247.160, 144.560], ["M9", 252.560, 144.560], ["M9", 257.960, 144.560],
 ]
 
 # ----------------------------------------------------------------------------
