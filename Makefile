@@ -72,7 +72,7 @@ UNIT_AREA_LEFS  := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7
                    $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,\
                    $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-.PHONY: unit_area ir_sources
+.PHONY: unit_area ir_sources liberty_arcs
 
 unit_area: $(UNIT_AREA_DIR)/units.txt
 	cat $<
@@ -847,6 +847,12 @@ LIBERTY_RUN_CORNER = LIBERTY_CORNER=$(1) LIBERTY_VIEW=$(2) LIBERTY_DRIVER=$(call
                      LIBERTY_BLOCK=$(CHECK_VIEWS_DIR)/port_slack_$(1).txt LIBERTY_WORK=$(3) \
                      LIBERTY_REPORT=$(3)/liberty_$(1).txt \
                      $(VIEWS_RUN) scripts/check_liberty.tcl > $(3)/liberty_$(1).log 2>&1
+
+# Arc values of the committed Liberty views at each corner, for the
+# integration notes' datasheet
+liberty_arcs:
+	@$(foreach corner,$(VIEWS_CORNERS),echo "$(corner)" && \
+	  $(PYTHON) scripts/liberty_arcs.py views/$(DESIGN)_$(corner).lib &&) true
 
 check_liberty: $(VIEWS_LIBERTY) $(VIEWS_DIR)/$(DESIGN).lef \
                $(foreach corner,$(VIEWS_CORNERS),$(CHECK_VIEWS_DIR)/port_slack_$(corner).txt)
