@@ -75,6 +75,8 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
                                                                                         route ends without overflow
 29   2b2a0b4  make signoff     +25.6      0         +8.1      0        0     19,843     3.0 signed off, 29 passed, 11
                                                                                         own checks; 66.3 mW
+30   bb88d49  make signoff,    +25.6      0         +8.5      0        0     19,677     Hold buffers recovered, 8,441 to
+              clean clone                                                               6,434; PASS, 11 own checks
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -101,5 +103,6 @@ of run 23 from a clean checkout, byte for byte, and gives its figures. Run
 25 is STA of run 23's layout at 800 ps with sign-off's extraction, run 26
 built release 2.0's RTL at 800 ps in a worktree of its own (its commit is
 the RTL's, with the 800 ps constraints and the two flow fixes of its
-record), and runs 27 and 28 give the flow's own figures. Run 29 gives
-sign-off's figures, as run 10.
+record), and runs 27 and 28 give the flow's own figures. Runs 29 and 30
+give sign-off's figures, as run 10; run 30 built its commit from a clean
+checkout.
