@@ -77,6 +77,8 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
                                                                                         own checks; 66.3 mW
 30   bb88d49  make signoff,    +25.6      0         +8.5      0        0     19,677     Hold buffers recovered, 8,441 to
               clean clone                                                               6,434; PASS, 11 own checks
+31   52cf9d4  Release          +25.6      0         +8.5      0        0     19,677     Clean checkout: PASS, 11 own
+                                                                                        checks; release bars 30 passed
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -105,4 +107,5 @@ built release 2.0's RTL at 800 ps in a worktree of its own (its commit is
 the RTL's, with the 800 ps constraints and the two flow fixes of its
 record), and runs 27 and 28 give the flow's own figures. Runs 29 and 30
 give sign-off's figures, as run 10; run 30 built its commit from a clean
-checkout.
+checkout. Run 31 rebuilt the layout of run 30 from a clean checkout of the
+release commit, with a byte-identical final DEF, and gives its figures.
