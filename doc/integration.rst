@@ -19,7 +19,9 @@ clocking in the Thebe-IRD lane specification.
 
 These notes go with the hand-off views of release 3.0 (section 9). Layout
 figures are those of run 30, in which ``make signoff`` built the layout and
-its views from a clean checkout of commit bb88d49. Releases 1.0 to 2.0
+its views from a clean checkout of commit bb88d49. Release 3.0 is commit
+52cf9d4 (tag v3.0), whose clean checkout rebuilt the same final DEF and
+passed the release bars (run 31). Releases 1.0 to 2.0
 have other outlines and pin positions, and section 11 gives what changes
 from them.
 
