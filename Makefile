@@ -427,9 +427,10 @@ RESET_READ = $(YOSYS) -q -p "read_slang $(1) $(sort $(wildcard models/*.sv)) --t
 
 RESET_RTL       ?= $(RTL)
 
-# The stream handshake registers take the core reset one edge early, after
-# one plain flop, so that no beat moves on the edge where the core resets.
-RESET_ONE_STAGE := u_out.res_valid u_in.blk_ready
+# The stream handshake registers and PREADY take their reset one edge early,
+# after one plain flop, so that no transfer ends on the edge where the reset
+# takes hold.
+RESET_ONE_STAGE := u_out.res_valid u_in.blk_ready u_apb.apb_pready
 RESET_CHECK      = $(PYTHON) scripts/check_reset_paths.py $(addprefix --one-stage ,$(RESET_ONE_STAGE))
 
 reset_paths:

@@ -37,6 +37,7 @@ module thebe_apb
   } state_t;
 
   logic        apb_reset;
+  logic        apb_port_reset;
   logic        core_reset;
   logic        busy_synced;
   logic        acknowledge_synced;
@@ -59,30 +60,31 @@ module thebe_apb
   // Both resets reach the APB logic asserted and released on pclk edges only,
   // through two plain flops after each synchronizer.
   thebe_reset_sync u_preset_sync (
-    .clk    (pclk),
+    .clk      (pclk),
     .arst_n   (presetn),
     .rst      (apb_reset),
-    .port_rst ()
+    .port_rst (apb_port_reset)
   );
 
   thebe_reset_sync u_core_reset_sync (
-    .clk    (pclk),
+    .clk      (pclk),
     .arst_n   (rst_n),
     .rst      (core_reset),
     .port_rst ()
   );
 
+  // Core state is followed through an APB reset. The busy bit is then right
+  // from the first access after the reset, and the first request after it
+  // still waits for the core to drop the last acknowledge.
   thebe_sync #(
     .WIDTH (1)
   ) u_busy_sync (
     .clk (pclk),
-    .rst (apb_reset),
+    .rst (1'b0),
     .d   (core_busy),
     .q   (busy_synced)
   );
 
-  // The acknowledge keeps being followed through an APB reset, so that the
-  // first request after it still waits for the core to drop the last one.
   thebe_sync #(
     .WIDTH (1)
   ) u_acknowledge_sync (
@@ -170,15 +172,23 @@ module thebe_apb
     if (apb_reset) begin
       state         <= STATE_IDLE;
       table_request <= 1'b0;
-      apb_pready    <= 1'b0;
       apb_pslverr   <= 1'b0;
       apb_prdata    <= '0;
     end else begin
       state         <= state_next;
       table_request <= request_next;
-      apb_pready    <= respond;
       apb_pslverr   <= respond_error;
       apb_prdata    <= respond_data;
+    end
+  end
+
+  // PREADY takes the APB reset one edge early, so that no access ends on the
+  // edge where the reset takes hold.
+  always_ff @(posedge pclk) begin
+    if (apb_port_reset) begin
+      apb_pready <= 1'b0;
+    end else begin
+      apb_pready <= respond;
     end
   end
 

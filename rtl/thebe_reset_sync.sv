@@ -35,10 +35,11 @@ module thebe_reset_sync (
     rst          <= assert_stage;
   end
 
-  // The stream handshake registers take the reset from the first plain flop,
-  // one edge before the rest of the core, so that no beat can move on the edge
-  // where the core reset takes hold. That flop has a whole cycle to settle
-  // before they sample it, and the release is unchanged because rst falls last.
+  // Port registers that complete a transfer take the reset from the first
+  // plain flop, one edge before the rest of the domain, so that no transfer
+  // ends on the edge where the reset takes hold. That flop has a whole cycle to
+  // settle before they sample it, and the release is unchanged because rst
+  // falls last.
   assign port_rst = assert_stage | rst;
 
 endmodule
