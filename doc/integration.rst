@@ -135,8 +135,10 @@ views and these estimates, so the totals and the IR figures are estimates.
 ========
 
 Both clocks enter on the west edge, and the lane holds its own clock trees.
-The clock uncertainty is 27 ps for setup and 8 ps for hold, and scan capture
-uses the functional mode. The modes are listed in the following table.
+The clock uncertainty is 27 ps for setup and 8 ps for hold. Scan capture
+uses the functional mode, and a capture cycle pulses one of clk and pclk,
+never both, because the functional mode times no hold between them. The
+modes are listed in the following table.
 
 ===== ======= ================== ======= =========
 Mode  clk     pclk               scan_en test_mode
@@ -287,8 +289,10 @@ holds the pipeline.
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a two-flop synchronizer and two more flops of its clock, so the clock
-must run while the reset is applied. The two resets are independent and can
-be asserted and released in any order.
+must run while the reset is applied. Outside its reset either clock may stop
+low for any time, and its domain holds. A RATE access waits while clk is
+stopped. The two resets are independent and can be asserted and released in
+any order.
 
 A core reset takes hold on the third rising clk edge after rst_n falls, and
 rst_n must stay low for at least 20 ns. It drops every job and partly sent

@@ -125,18 +125,21 @@ Beat Field Bits used  Content
 Beats 2 to 9 carry the luma levels of rows 0 to 7, beats 10 to 13 the Cb and
 Cr levels in the chroma layout of section 3.1, each a 16-bit two's-complement
 value. Beats 14 to 25 carry the reconstructed pixels in the same layout as
-beats 2 to 13 of the input. Results leave in job order.
+beats 2 to 13 of the input. Unused bits of a result beat read as zero.
+Results leave in job order.
 
 3.3 Throughput and latency
 --------------------------
 
-The lane accepts one job every 96 unstalled cycles. The result of a job that
+The lane accepts one job every 96 unstalled cycles. After a core reset,
+cycle 0 of the first window ends on the fifth rising edge of clk after
+``rst_n`` rises. A job whose last input beat moves on the port after the edge
+that ends cycle 92 waits for the next window. The result of a job that
 enters stage P in window n is on the result port from the edge that ends
 cycle 40 of window n + 4 (cycle 48 up to release 1.1), one beat a cycle
-while the stall is low. With the
-conforming order of the lane specification (section 3.1) the controller can
-keep one job in every window, and a tile column costs three bubble windows at
-its start and three at its end.
+while the stall is low. With the conforming order of the lane specification
+(section 3.1) the controller can keep one job in every window, and a tile
+column costs three bubble windows at its start and three at its end.
 
 4 Stall and hold
 ================
@@ -215,13 +218,15 @@ Address     Name   Access Content
 =========== ====== ====== ===================================================
 0x000-0x07C RATE   RW     Rate table word w = address / 4, entries 4w to
                           4w + 3 in bytes 0 to 3
-0x080       STATUS RO     Bit 0: a job is in the input buffer or pipeline.
-                          Bit 1: the core reset is applied
+0x080       STATUS RO     Bit 0: a job, from its first beat, is in the input
+                          buffer or pipeline. Bit 1: the core reset is
+                          applied. Bits 31 to 2 read as zero
 0x084       ID     RO     0x5448_xxyy, xx = 0x01, yy = K
 =========== ====== ====== ===================================================
 
-Any other address, a write to STATUS or ID, and a RATE access while the core
-reset is applied end with PSLVERR, write nothing, and return zero.
+Any other address, one with bits 1:0 set included, a write to STATUS or ID,
+and a RATE access while the core reset is applied end with PSLVERR, write
+nothing, and return zero.
 
 A RATE access crosses into the core domain by a four-phase request and
 acknowledge with two-flop synchronizers. Address and data wait in APB-domain

@@ -306,6 +306,10 @@ last six blocks of A are interleaved with the first three of B as follows::
 
     A57  A58  A59  A60  B0  A61  A62  B1  B2  A63  B3  B4 ...
 
+In the last superblock row, of block rows 536 to 539, the same anti-diagonal
+order over rows 0 to 3 gives A0 to A31, and consecutive superblocks are
+interleaved as A28 B0 A29 A30 B1 B2 A31 B3.
+
 With this order every left, above and above-left neighbour is at least three
 jobs earlier. A tile column costs three bubble windows at its start and three
 at its end, and none between.
@@ -330,7 +334,9 @@ Index    Blocks
 
 The lane accepts any order in which
 
-* every block follows its left, above and above-left neighbours,
+* every block follows those of its left, above and above-left neighbours
+  that its availability bits mark as present (the above-left one when both
+  are set),
 * each block row of the tile column is visited left to right, and
 * two block rows whose indices are equal modulo 8 are never interleaved: one
   is finished before the other starts.
@@ -360,9 +366,10 @@ following holds, in which case stage P runs a bubble.
   left-column store, so in other accepted orders it only adds bubbles.
 
 Positions are compared as block coordinates (x, y) in the tile column, with
-x from 0 to 319 and y from 0 to 539. A job whose last input beat arrives after
-cycle 93 waits for the next window. In steady state a job's 14 beats arrive
-in the first cycles of the window before its own, so this costs nothing.
+x from 0 to 319 and y from 0 to 539. A job whose last input beat moves on the
+port after the edge that ends cycle 92 waits for the next window. In steady
+state a job's 14 beats arrive in the first cycles of the window before its
+own, so this costs nothing.
 
 4 Neighbour storage
 ===================
