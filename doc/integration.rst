@@ -298,12 +298,14 @@ A core reset takes hold on the third rising clk edge after rst_n falls, and
 rst_n must stay low for at least 20 ns. It drops every job and partly sent
 result. ``blk_ready`` and ``res_valid`` are low after the second edge, so no
 beat moves on the third, and rise at the earliest on the fifth edge after
-rst_n rises. The rate table keeps its contents, and
-RATE accesses end with PSLVERR meanwhile. Edges written by dropped jobs are
-not undone, so the controller restarts at the first block of a tile with
-both availability bits low. An APB reset leaves the core running and the
-table unchanged, except that a write in flight completes or not. The exact
-edges are given in the Thebe-IRD interface specification (section 5).
+rst_n rises. The rate table keeps its contents, and RATE accesses end with
+PSLVERR meanwhile. Edges written by dropped jobs are not undone, so the
+controller restarts at the first block of a tile with both availability bits
+low. An APB reset leaves the core running and the table unchanged, except that
+a write in flight completes or not. An access held selected into it ends on
+the first two pclk edges after presetn falls or after the reset has ended, and
+STATUS shows the core's state from the first access after it. The exact edges
+are given in the Thebe-IRD interface specification (section 5).
 
 7.3 Start-up and rate table
 ---------------------------

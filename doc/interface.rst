@@ -202,9 +202,14 @@ An APB reset (``presetn`` low) leaves the core running and the rate table
 unchanged, except that a table write in flight either completes or not. The
 APB reset reaches the slave through its own synchronizer and two plain
 flops of pclk, so it takes hold on the third rising edge of pclk after
-``presetn`` falls and lets go on the fifth rising edge after it rises. An
-access still selected may end on the first two edges. The first APB access
-after the reset ends is served normally.
+``presetn`` falls and lets go on the fifth rising edge after it rises.
+PREADY is reset one edge earlier and is low after the second edge, so an
+access still selected may end on the first two edges but never on the third
+or while the reset is applied. An access still selected when the reset lets
+go is served as if its setup phase ended on the fifth edge after the rise.
+The first APB access after the reset ends is served normally. STATUS follows
+the core through the reset, so both of its bits are right from that access
+on.
 
 6 APB registers
 ===============

@@ -750,10 +750,14 @@ or an output register undecided. The two stream handshake registers
 plain flops, one edge before the rest of the core, so that no beat can move
 on the edge where the core reset takes hold. That flop has a whole cycle to
 settle before they sample it, as in a two-flop synchronizer, and their
-release is unchanged. All other registers reset synchronously,
-and datapath registers without a functional need have no reset. The core
-reset is also synchronized into the pclk domain in the same way. The effects
-of each reset alone are specified in the interface specification (section 5).
+release is unchanged. PREADY takes the APB reset one edge early in the same
+way, so that no access ends on the edge where that reset takes hold. All
+other registers reset synchronously, and datapath registers without a
+functional need have no reset. The core reset is also synchronized into the
+pclk domain in the same way. The two-flop synchronizers that bring the busy
+status and the table acknowledge into the pclk domain have no reset, so they
+follow the core through an APB reset. The effects of each reset alone are
+specified in the interface specification (section 5).
 
 7.3 Stall
 ---------
