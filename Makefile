@@ -646,7 +646,10 @@ unit_rec:
 # must fail on their reset timing checks with one plain flop fewer (the timing
 # before the second was added) and one more after each reset synchronizer,
 # and the APB bench on its late-write rule when the slave never aborts a
-# table write in a core reset. The reconstruction bench must fail when the
+# table write in a core reset. The APB bench must also fail on STATUS bit 0
+# after an APB reset when the busy synchronizer takes that reset, and on a held
+# read that ends inside the APB reset when PREADY takes the full reset instead
+# of the port reset. The reconstruction bench must fail when the
 # dequantizer's positive clip value is one low, the macro and edge benches
 # when the line buffers' clock gates take the inverted clock, and the control
 # bench when the stream handshake outputs are reset on the core reset's edge.
@@ -655,6 +658,8 @@ unit_rec:
 UNIT_EARLY_DIR  := $(UNIT_DIR)/bad/early
 UNIT_LATE_DIR   := $(UNIT_DIR)/bad/late
 UNIT_NO_ABORT_DIR := $(UNIT_DIR)/bad/no_abort
+UNIT_BUSY_DIR   := $(UNIT_DIR)/bad/busy
+UNIT_READY_DIR  := $(UNIT_DIR)/bad/ready
 UNIT_CLIP_DIR   := $(UNIT_DIR)/bad/clip
 UNIT_GATE_DIR   := $(UNIT_DIR)/bad/gate
 UNIT_PORT_DIR   := $(UNIT_DIR)/bad/port
@@ -697,6 +702,20 @@ unit_bad:
 	! $(UNIT_RUN) $(UNIT_NO_ABORT_DIR)/apb/sim.log tb/unit/thebe_apb_tb.sv \
 	  $(addprefix $(UNIT_NO_ABORT_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
 	grep -q "took a write whose setup phase ended after rst_n fell" $(UNIT_NO_ABORT_DIR)/apb/sim.log
+	mkdir -p $(UNIT_BUSY_DIR) $(UNIT_READY_DIR)
+	cp -r rtl $(UNIT_BUSY_DIR)/
+	cp -r rtl $(UNIT_READY_DIR)/
+	patch -s -d $(UNIT_BUSY_DIR) -p1 < tests/cases/apb_busy_sync_reset.patch
+	patch -s -d $(UNIT_READY_DIR) -p1 < tests/cases/apb_pready_late_reset.patch
+	! $(UNIT_RUN) $(UNIT_BUSY_DIR)/apb/sim.log tb/unit/thebe_apb_tb.sv \
+	  $(addprefix $(UNIT_BUSY_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -q "STATUS read 1 after APB reset with the core busy, setup on edge 5: error 0 data 00000000" \
+	  $(UNIT_BUSY_DIR)/apb/sim.log
+	grep -q "STATUS read 1 after APB reset with the core busy, setup on edge 6: error 0 data 00000000" \
+	  $(UNIT_BUSY_DIR)/apb/sim.log
+	! $(UNIT_RUN) $(UNIT_READY_DIR)/apb/sim.log tb/unit/thebe_apb_tb.sv \
+	  $(addprefix $(UNIT_READY_DIR)/,$(RTL)) $(sort $(wildcard models/*.sv))
+	grep -q "held read ended on edge 3 after presetn fell, inside the APB reset" $(UNIT_READY_DIR)/apb/sim.log
 	mkdir -p $(UNIT_CLIP_DIR)/rec
 	cp -r rtl $(UNIT_CLIP_DIR)/
 	patch -s -d $(UNIT_CLIP_DIR) -p1 < tests/cases/dequant_positive_clip.patch

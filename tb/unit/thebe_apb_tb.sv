@@ -183,6 +183,11 @@ module thebe_apb_tb;
   int   apb_reset_checks   = 0;
   int   status_checks      = 0;
 
+  // Last transfer end, as the master samples it at a rising edge
+  realtime end_time         = 0;
+  int      end_fall_edges   = 0;
+  logic    end_in_apb_reset = 1'b0;
+
   always @(negedge rst_n) begin
     core_fall_edges = 0;
     core_reset_seen = 1'b0;
@@ -208,6 +213,16 @@ module thebe_apb_tb;
     core_reset_applied = (core_fall_edges >= 3) && (rst_n !== 1'b1 || core_rise_edges <= 4);
     core_reset_seen    = core_reset_seen || core_reset_applied;
     apb_reset_applied  = (preset_fall_edges >= 3) && (presetn !== 1'b1 || preset_rise_edges <= 4);
+
+    // The slave's outputs still hold their values from before this edge
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      end_time         = $realtime;
+      end_fall_edges   = preset_fall_edges;
+      end_in_apb_reset = apb_reset_applied;
+      if (apb_reset_applied) begin
+        fail("transfer ended on an edge where the APB reset applies");
+      end
+    end
   end
 
   // No response on an edge where the APB reset applies
@@ -347,6 +362,14 @@ module thebe_apb_tb;
   int          short_trials;
   int          short_late;
   int          short_late_new;
+  int          setup_edge;
+  int          reference_waits;
+  int          fewest_waits;
+  int          most_waits;
+  int          due_edge;
+  int          due_counts [1:5];
+  int          ended_early;
+  int          ended_after;
 
   initial begin
     rst_n       = 1'b0;
@@ -584,6 +607,114 @@ module thebe_apb_tb;
       fail("APB reset trials did not reach both outcomes");
     end
     check_all_words();
+
+    // STATUS after an APB reset with the core busy
+    core_busy = 1'b1;
+    #20;
+    @(posedge pclk);
+    #0.5;
+    for (int trial = 0; trial < 12; trial++) begin
+      setup_edge = 5 + trial % 2;
+      #(0.1 * $urandom_range(2, 47));
+      clear_of_pclk();
+      presetn = 1'b0;
+      #(0.1 * $urandom_range(10, 300));
+      clear_of_pclk();
+      presetn = 1'b1;
+      repeat (setup_edge - 1) @(posedge pclk);
+      #0.5;
+      if (preset_rise_edges != setup_edge - 1) begin
+        fail($sformatf("STATUS read placed after edge %0d, expected %0d", preset_rise_edges,
+                       setup_edge - 1));
+      end
+      for (int read = 1; read <= 4; read++) begin
+        access(1'b0, 12'h080, 32'h0, read < 4);
+        expect_response($sformatf("STATUS read %0d after APB reset with the core busy, setup on edge %0d",
+                                  read, setup_edge + 2 * (read - 1)), 1'b0, 32'h1, 0);
+      end
+      repeat ($urandom_range(3)) @(posedge pclk);
+      #0.5;
+    end
+    core_busy = 1'b0;
+    #20;
+
+    // Read held across the fall of presetn. Each trial first reads the word
+    // without a reset, then starts the held read a multiple of 20 ns later, so
+    // that both see the same phase of the 800 ps core clock and PREADY falls
+    // due on a known edge after presetn falls.
+    core_half_period = 0.4ns;
+    #20;
+    @(posedge pclk);
+    #0.5;
+    fewest_waits = 1000;
+    most_waits   = 0;
+    ended_early  = 0;
+    ended_after  = 0;
+    for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+      due_counts[edge_index] = 0;
+    end
+    for (int trial = 0; trial < 30; trial++) begin
+      word = $urandom_range(31);
+      rate_read(word);
+      reference_waits = last_waits;
+      fewest_waits    = (reference_waits < fewest_waits) ? reference_waits : fewest_waits;
+      most_waits      = (reference_waits > most_waits) ? reference_waits : most_waits;
+      while (int'(($realtime - last_setup_end) / 5.0) % 4 != 3) begin
+        @(posedge pclk);
+        #0.5;
+      end
+
+      // Without the reset the read ends on edge reference_waits + 1 after its
+      // setup edge, and presetn falls that many edges minus due_edge after it
+      due_edge = 1 + trial % 5;
+      if (due_edge > reference_waits + 1) begin
+        due_edge = reference_waits + 1;
+      end
+      due_counts[due_edge]++;
+      fork
+        access(1'b0, 12'(4 * word), 32'h0);
+        begin
+          @(posedge pclk);
+          repeat (reference_waits + 1 - due_edge) @(posedge pclk);
+          #(0.1 * $urandom_range(2, 47));
+          clear_of_pclk();
+          presetn = 1'b0;
+          fall_time = $realtime;
+          #(0.1 * $urandom_range(10, 300));
+          clear_of_pclk();
+          presetn = 1'b1;
+        end
+      join
+
+      if (end_time < fall_time) begin
+        fail($sformatf("held read ended before presetn fell, PREADY due on edge %0d after the fall",
+                       due_edge));
+      end else if (end_fall_edges < due_edge) begin
+        fail($sformatf("held read ended on edge %0d after presetn fell, before PREADY was due (%0d)",
+                       end_fall_edges, due_edge));
+      end else if (end_fall_edges <= 2) begin
+        ended_early++;
+      end else if (end_in_apb_reset) begin
+        fail($sformatf("held read ended on edge %0d after presetn fell, inside the APB reset (due %0d)",
+                       end_fall_edges, due_edge));
+      end else begin
+        ended_after++;
+      end
+      expect_response($sformatf("held read of word %0d, PREADY due on edge %0d after presetn fell", word,
+                                due_edge), 1'b0, model[word], 200);
+      repeat (6) @(posedge pclk);
+      #0.5;
+    end
+    core_half_period = 0.4545ns;
+    $display("reads held across presetn: %0d to %0d wait states without the reset", fewest_waits,
+             most_waits);
+    $display("reads held across presetn: PREADY due on edges 1 to 5 after the fall %0d %0d %0d %0d %0d",
+             due_counts[1], due_counts[2], due_counts[3], due_counts[4], due_counts[5]);
+    $display("reads held across presetn: %0d ended on the first two edges, %0d after the reset",
+             ended_early, ended_after);
+    if (due_counts[2] == 0 || due_counts[3] == 0) begin
+      fail("no held read had PREADY due on the second or no held read on the third edge");
+    end
 
     // Core keeps its table through an APB reset, checked by the read ports
     presetn = 1'b0;
