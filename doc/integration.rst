@@ -17,13 +17,12 @@ mode-decision controller on its south edge. Function, streams and registers
 are specified in the Thebe-IRD interface specification, and floorplan and
 clocking in the Thebe-IRD lane specification.
 
-These notes go with the hand-off views of release 3.0 (section 9). Layout
-figures are those of run 30, in which ``make signoff`` built the layout and
-its views from a clean checkout of commit bb88d49. Release 3.0 is commit
-52cf9d4 (tag v3.0), whose clean checkout rebuilt the same final DEF and
-passed the release bars (run 31). Releases 1.0 to 2.0
-have other outlines and pin positions, and section 11 gives what changes
-from them.
+These notes go with the hand-off views of release 3.1 (section 9). Layout
+figures are those of run 33, in which ``make signoff`` built the layout and
+its views from a clean checkout of commit 2b52865. Release 3.1 has the
+outline, pins and LEF abstract of release 3.0. Releases 1.0 to 2.0 have
+other outlines and pin positions, and section 11 gives what changes from
+each earlier release.
 
 2 Outline and pins
 ==================
@@ -31,7 +30,7 @@ from them.
 The die is a 2:1 rectangle of 297.594 x 150.930 um (44,916 um2) with its
 origin at the south-west corner, and the core is 293.274 x 146.610 um. The
 seven macros stand in a row along the north edge, and the cells fill the
-rest of the core at 57.6% utilization (run 30).
+rest of the core at 57.8% utilization (run 33).
 
 Each signal pin is a 0.024 x 0.084 um shape on the die edge, centred on a
 routing track. The 260 stream pins are on the south edge in M5, in the
@@ -40,7 +39,7 @@ controller's order, spread from 10 um inside each corner at a pitch of about
 middle. The pin-order file (``thebe_ird_pin_order.txt``) lists each pin with
 its edge, south pins from west to east and west pins from south to north, and
 never changes after the first layout. The groups are listed in the following
-table, with the pin centres of the views of run 30.
+table, with the pin centres of the views of run 33.
 
 ============= ==== ===== ===== ============================================ ================
 Group         Pins Edge  Layer Order along the edge                         Centres (um)
@@ -82,7 +81,7 @@ straps, 1.6 um wide at a pitch of 5.4 um for each rail. The macros bring
 their supplies up on M4 and have M5 to M7 straps of their own, which join
 the mesh's M8 over them. The supply pins are the M9 straps, running from
 y = 2.151 um to 148.779 um: 54 of VDD centred at x = 6.86 + 5.4 k um and 54
-of VSS at x = 4.16 + 5.4 k um, for k from 0 to 53 (views of run 30).
+of VSS at x = 4.16 + 5.4 k um, for k from 0 to 53 (views of run 33).
 
 4.2 Feed points and IR drop
 ---------------------------
@@ -94,23 +93,24 @@ as a 16 um pad that feeds its rail as an ideal supply at each crossing of the
 rail's M8 and M9 straps under it. Sign-off's configuration holds 162 feed
 points on VDD (18 bumps) and 84 on VSS (15 bumps), which
 ``scripts/bump_sources.py`` wrote from the final DEF of release 3.0 (``make
-ir_sources``). The taller 3.0 die reaches the row of VSS bumps at
-y = 150 um, whose pads add 14 crossings at y = 144.56 um to the 70 points of
-the 2.0 die; the analysis of run 29 still left them out. A chip whose bumps
-lie elsewhere must repeat the analysis with its own feed points. The drop in the bumps and the package
+ir_sources``), whose die release 3.1 keeps. The 3.0 die reaches the row of
+VSS bumps at y = 150 um, whose pads add 14 crossings at y = 144.56 um to the
+70 points of the 2.0 die. A chip whose bumps lie elsewhere must repeat the
+analysis with its own feed points. The drop in the bumps and the package
 adds to that of the lane, so the specification's 3% must be divided between
 the lane and the chip.
 
-The results of run 30 are listed in the following table.
+The results of run 33 are listed in the following table.
 
 ==== ================ ====================================== ==============
 Rail Worst drop       Location                               Macros
 ==== ================ ====================================== ==============
-VDD  1.28% (9.0 mV)   Macro clock branch buffers near the    At most 2.9 mV
+VDD  1.02% (7.1 mV)   Macro clock branch buffers near the    At most 2.9 mV
                       north edge, at (137.1, 148.2) um,
                       between the Cb and Cr line buffers
-VSS  1.33% (9.3 mV)   A clock leaf buffer at (102.9, 103.7)  At most 3.9 mV
-                      um, just south of u_edge.u_line_y1
+VSS  1.02% (7.1 mV)   A register of the forward path's row   At most 3.9 mV
+                      transform at (21.6, 11.3) um, near the
+                      south-west corner
 ==== ================ ====================================== ==============
 
 Each register file draws about 4.6 mW in the analysis (3.1 mW from its
@@ -123,9 +123,9 @@ macro sideways from the nearest bumps.
 
 The specification estimates 2.0 mW for each 256x64 and 64x256 macro and
 1.5 mW for each 128x64, 13.0 mW for the seven. With the activity of the
-workload run at TT and 800 ps, the power check of run 30 counted 66.3 mW
-for the lane, of which 20.3 mW in the macros (13.0 mW of it the estimates),
-18.5 mW in the registers, 14.5 mW in combinational cells and 12.9 mW in the
+workload run at TT and 800 ps, the power check of run 33 counted 65.7 mW
+for the lane, of which 20.4 mW in the macros (13.0 mW of it the estimates),
+18.3 mW in the registers, 14.7 mW in combinational cells and 12.3 mW in the
 clock network. Each macro port is clocked through its own gate, which its
 access term enables, so the macros' Liberty views charge their clock energy
 only on the edges of an access. The macros' power comes from their Liberty
@@ -149,27 +149,27 @@ shift 10 ns   10 ns, same edges  1       1
 
 The constraints count port budgets from a reference register nearest the
 mean clock arrival. Its insertion delay from the clock pin, with 5% derates,
-comes from ``make check_liberty`` (views of run 30), the arrivals at all
-registers from ``make clock_report`` (run 30), and the largest distance of
-a port register from the mean from sign-off's port skew check (run 30). The
+comes from ``make check_liberty`` (views of run 33), the arrivals at all
+registers from ``make clock_report`` (run 33), and the largest distance of
+a port register from the mean from sign-off's port skew check (run 33). The
 figures are listed in the following table, in ps.
 
 ===== ====== ========= ========= ======== ======== ======== =========
 Clock Corner Reference Reference Register Register Register Port
              late      early     minimum  mean     maximum  registers
 ===== ====== ========= ========= ======== ======== ======== =========
-clk   SS     473.7     401.9     431.5    442.3    459.8    8.9
-clk   FF     263.4     225.6     235.5    247.6    257.8    8.0
-pclk  SS     168.7     145.5     172.0    176.6    179.0    3.6
-pclk  FF     85.7      74.7      85.4     89.4     90.9     2.9
+clk   SS     454.6     383.5     410.9    423.6    442.9    12.3
+clk   FF     252.7     216.6     227.3    237.9    247.8    8.7
+pclk  SS     172.7     147.9     171.3    173.6    175.9    2.3
+pclk  FF     89.2      77.9      87.9     90.0     92.4     2.4
 ===== ====== ========= ========= ======== ======== ======== =========
 
 The specification's limit for the stream and hold registers is 30 ps from
-the mean, and the clock report puts all 526 of them within 8.9 ps at SS and
-8.0 ps at FF (run 30). The nine macro clock pins hang on branches that the
+the mean, and the clock report puts all 526 of them within 12.4 ps at SS
+and 8.7 ps at FF (run 33). The nine macro clock pins hang on branches that the
 flow builds behind the RTL's clock gates (lane specification, section 10.2),
-and lie from -11.2 to +12.1 ps of the registers' mean at SS and from -6.1 to
-+7.5 ps at FF. The Liberty model carries the insertion delay as clock-tree
+and lie from -11.9 to +9.4 ps of the registers' mean at SS and from -7.2 to
++4.5 ps at FF. The Liberty model carries the insertion delay as clock-tree
 path arcs (section 9.2), which the top's clock tree balances against.
 
 6 Port timing
@@ -209,44 +209,44 @@ A top that times the lane by its Liberty model counts from the edge at the
 lane's clk pin, with the neighbour's registers clocked one insertion delay
 later, like the reference register. An input budget therefore grows by the
 late insertion delay and an output budget shrinks by the early one, as listed
-in the following table in ps (views of run 30).
+in the following table in ps (views of run 33).
 
 ============== ======== ======== ======== ========
 Ports          SS max   SS min   FF max   FF min
 ============== ======== ======== ======== ========
-Stream inputs  833.7    401.9    623.4    225.6
-Stream outputs -41.9    -473.7   134.4    -263.4
-hold           923.7    401.9    713.4    225.6
-APB inputs     2,668.7  145.5    2,585.7  74.7
-APB outputs    2,354.5  -168.7   2,425.3  -85.7
+Stream inputs  814.6    383.5    612.7    216.6
+Stream outputs -23.5    -454.6   143.4    -252.7
+hold           904.6    383.5    702.7    216.6
+APB inputs     2,672.7  147.9    2,589.2  77.9
+APB outputs    2,352.1  -172.7   2,422.1  -89.2
 ============== ======== ======== ======== ========
 
 ``make check_liberty`` times the Liberty model as one cell in a top with these
 budgets, the same drivers and loads and 5% derates. Each port group meets
 its budgets at both corners, with the least slack at the APB inputs' hold at
-FF (10.5 ps) and the stream inputs' hold at FF (18.2 ps), and each group's
-worst slack lies within 2.0 ps of the block's own timing (views of run 30).
+FF (9.7 ps) and the stream inputs' hold at FF (19.3 ps), and each group's
+worst slack lies within 1.2 ps of the block's own timing (views of run 33).
 
 6.3 Hold at the stream inputs
 -----------------------------
 
 The specification's minimum input delay of 0 ps means that the neighbour
 must not change blk_valid, blk_data or res_ready before the lane's mean clock
-arrival. The lane's own timing of the final layout leaves +18.4 ps of hold
-slack on that budget at FF (blk_data[58], run 30). Sign-off, which resolves
+arrival. The lane's own timing of the final layout leaves +19.4 ps of hold
+slack on that budget at FF (blk_data[52], run 33). Sign-off, which resolves
 the budget against a reference register of its own at each corner, found
-+15.6 ps at blk_data[115]; the least hold slack in the lane, +8.5 ps, lies on
-a scan path inside the reconstruction unit. Counted from the
-rising edge at the lane's clk pin, the inputs must hold at least as long as
-listed in the following table. Each figure is the early insertion delay less
++20.3 ps at blk_data[87]. The least hold slack in the lane, +8.8 ps, lies on
+a scan path inside the reconstruction unit. Counted from the rising edge at
+the lane's clk pin, the inputs must hold at least as long as listed in the
+following table. Each figure is the early insertion delay less
 the hold slack, in the lane's own timing and in the Liberty model, and the
 larger of the two applies.
 
 ====== =========== ======= ==============================================
 Corner Lane timing Liberty Source
 ====== =========== ======= ==============================================
-SS     344.7 ps    344.6   401.90 less 57.15 (lane) or 57.29 (Liberty)
-FF     207.2 ps    207.4   225.60 less 18.39 (lane) or 18.21 (Liberty)
+SS     339.5 ps    339.7   383.5 less 44.03 (lane) or 43.85 (Liberty)
+FF     197.2 ps    197.3   216.6 less 19.44 (lane) or 19.31 (Liberty)
 ====== =========== ======= ==============================================
 
 6.4 Derates
@@ -333,7 +333,7 @@ bit 0 is low, with no job in the lane. Hold does not block table writes.
 Full scan uses eight chains, each from ``scan_in[i]`` to ``scan_out[i]``. In
 the shift mode ``scan_en`` and ``test_mode`` are high, clk and pclk run on
 one 10 ns waveform, and the clock gates pass their clocks. The chains of
-run 30, stitched by location and clock net after placement, are listed in
+run 33, stitched by location and clock net after placement, are listed in
 the following table.
 
 ======= ============ ============================================== ========
@@ -342,15 +342,15 @@ Chains  Flops        Content                                        Inverts
 0, 4    3,423 each   clk flops                                      Yes
 1 to 3  3,424 each   clk flops                                      No
 5       3,424        clk flops                                      No
-6       3,424        17 pclk flops, a lockup latch, 3,407 clk flops No
-7       3,424        58 pclk flops, a lockup latch, 3,366 clk flops No
+6       3,424        7 pclk flops, a lockup latch, 3,417 clk flops  No
+7       3,424        68 pclk flops, a lockup latch, 3,356 clk flops No
 ======= ============ ============================================== ========
 
 The scan flop has only an inverted output, so a chain with an odd number of
 flops inverts, and the tester must expect chains 0 and 4 to return the
 complement of what was shifted in. The lockup latches open on the falling
 edge of pclk, and the 18 synchronizer flops stay out of the chains. ``make
-scan_sim`` flushed all eight chains of the final netlist on run 30, with
+scan_sim`` flushed all eight chains of the final netlist on run 33, with
 chains 0 and 4 inverting. The rate table lies in the chains, so after scan
 test both resets are applied and the table rewritten.
 
@@ -365,7 +365,7 @@ into ``build/views/``, where two builds from one layout gave byte-identical
 files. The LEF, Liberty and SDC files name ``make views`` as their generator
 in their header. ``make update_views`` copies the LEF and Liberty files into
 ``views/``, where sign-off holds them equal to the rebuilt ones. The views
-are listed in the following table (views of run 30).
+are listed in the following table (views of run 33).
 
 ===================== ======================= ==========================================
 View                  File                    Content
@@ -374,10 +374,10 @@ GDS                   thebe_ird.gds           Final layout from ``make final``
 LEF abstract          thebe_ird.lef           Outline, pins and blockages
 Liberty               thebe_ird_SS.lib        Functional timing model at SS
 Liberty               thebe_ird_FF.lib        Functional timing model at FF
-Netlist               thebe_ird.v             117,240 cells and 7 macros, no fill,
+Netlist               thebe_ird.v             118,292 cells and 7 macros, no fill,
                                               decap or tap cells
-Netlist with supplies thebe_ird_pg.v          264,799 cells and 7 macros, with supplies
-Parasitics            thebe_ird_SS.spef       126,874 nets, also as thebe_ird_FF.spef
+Netlist with supplies thebe_ird_pg.v          266,205 cells and 7 macros, with supplies
+Parasitics            thebe_ird_SS.spef       127,928 nets, also as thebe_ird_FF.spef
 Constraints           thebe_ird_func.sdc      Functional mode, resolved on the layout
 Constraints           thebe_ird_shift.sdc     Shift mode, resolved on the layout
 Pin order             thebe_ird_pin_order.txt Copy of ``flow/pin_order.txt``
@@ -392,8 +392,8 @@ single model, so the SS and FF parasitics are identical, and the fast corner
 has no minimum RC of its own.
 
 The constraint files stand alone. They name one register near the mean
-arrival as the reference pin for both corners (u_in.luma_receive[32] for
-clk, u_apb.table_address[2] for pclk), and either corner can read them.
+arrival as the reference pin for both corners (u_rec.o_luma_recon[71] for
+clk, u_apb.u_busy_sync/capture for pclk), and either corner can read them.
 Times are in ps.
 
 9.2 Liberty model
@@ -405,17 +405,17 @@ session with both gives the fast model the slow clock-to-output. The model
 comes from the functional constraints without the port driver, so each arc
 starts at the pin and the top counts its own driver once. A few values, at
 zero input transition and the smallest load of each table, are listed in the
-following table in ps (views of run 30, printed by ``make liberty_arcs``).
+following table in ps (views of run 33, printed by ``make liberty_arcs``).
 
 =========== ======================================= ============== ==============
 Pins        Arc                                     SS             FF
 =========== ======================================= ============== ==============
-clk         Insertion, rising edge, least to most   410.2 to 458.5 225.5 to 258.7
-clk         Minimum period                          780.8          545.2
-blk_data    Hold to clk                             279.0 to 380.1 170.9 to 215.8
-blk_ready   Clock-to-output, early to late          645.3 to 672.0 340.3 to 354.1
-res_data    Clock-to-output, early to late          554.9 to 666.5 299.4 to 354.6
-apb_prdata  Clock-to-output, early to late          264.9 to 320.3 132.9 to 156.4
+clk         Insertion, rising edge, least to most   385.1 to 444.3 217.1 to 248.3
+clk         Minimum period                          784.9          544.8
+blk_data    Hold to clk                             279.8 to 367.0 164.6 to 201.1
+blk_ready   Clock-to-output, early to late          624.2 to 663.7 340.4 to 357.8
+res_data    Clock-to-output, early to late          531.1 to 652.3 290.3 to 350.2
+apb_prdata  Clock-to-output, early to late          269.5 to 344.9 135.1 to 165.8
 =========== ======================================= ============== ==============
 
 Each clock-to-output arc appears twice, and the group with an ``sdf_cond``
@@ -424,14 +424,14 @@ functional mode holds them at 0, and apb_penable has none because the slave
 starts a transfer in its setup phase and never reads it. rst_n and presetn
 have setup arcs only. The model leaves out the bounds on the crossings
 between clk and pclk, which lie inside the lane and were signed off there
-(run 30). Its area attribute is 24,497.0 um2, less than the die, so the
+(run 33). Its area attribute is 24,580.8 um2, less than the die, so the
 top takes the size of the lane from the LEF.
 
 9.3 Checks of the views
 -----------------------
 
 ``make check_views`` runs two checks, and both passed on the views of run
-30. ``check_pins`` holds the LEF and final DEF pins to the pin-order file
+33. ``check_pins`` holds the LEF and final DEF pins to the pin-order file
 by edge, layer and order. ``check_liberty`` holds the worst slack of each
 port group in the Liberty model within 3 ps of the block's own timing.
 ``make check_views_bad`` shows each failing on its bad input.
@@ -439,7 +439,7 @@ port group in the Liberty model within 3 ps of the block's own timing.
 10 Open items
 =============
 
-The layout of run 30, built from a clean checkout, passed sign-off (SIGNOFF
+The layout of run 33, built from a clean checkout, passed sign-off (SIGNOFF
 PASS, 28 checks, the lock check not applicable in a clone) and all 11 of the
 project's own checks. The items that the chip's integration must allow for
 are listed in the following table.
@@ -447,17 +447,17 @@ are listed in the following table.
 =================== ==================================================== ===========
 Item                Figure                                               Run
 =================== ==================================================== ===========
-Stream input hold   +18.4 ps at FF on the 0 ps minimum budget in the     30
-                    lane's own timing, and +15.6 ps in sign-off's
+Stream input hold   +19.4 ps at FF on the 0 ps minimum budget in the     33
+                    lane's own timing, and +20.3 ps in sign-off's
                     timing (section 6.3)
-Scan inversion      Chains 0 and 4 invert (section 8)                    30
-M8 in the abstract  Neither blocked nor a pin (section 3)                Views of 30
-Macro views         Typical timing views only, derated by 10% at SS and  30
+Scan inversion      Chains 0 and 4 invert (section 8)                    33
+M8 in the abstract  Neither blocked nor a pin (section 3)                Views of 33
+Macro views         Typical timing views only, derated by 10% at SS and  33
                     FF. Power and IR drop are estimates
-IR drop             1.33% of the specification's 3% in the lane, with    30
+IR drop             1.02% of the specification's 3% in the lane, with    33
                     ideal supplies at the assumed bumps (section 4.2)
-DRC                 Judged on 96 of the die's 480 windows. 84,730        30
-                    markers in 16 rules that stock blocks also break
+DRC                 Judged on 96 of the die's 480 windows. 82,968        33
+                    markers in 15 rules that stock blocks also break
                     were not judged
 =================== ==================================================== ===========
 
@@ -480,6 +480,12 @@ Release 2.0 is built by commit dfa7a79 (tag v2.0) with ``make signoff``
 from a clean checkout, which rebuilt the layout of run 23 byte for byte
 (run 24). Its LEF and Liberty views are kept under ``views/2.0/``, and its
 integration notes, with the figures of run 23, are those of its commit.
+
+Release 3.0 is built by commit 52cf9d4 (tag v3.0) in the same way, which
+rebuilt the layout of run 30 byte for byte (run 31). Its LEF and Liberty
+views are kept under ``views/3.0/``, and its integration notes, with the
+figures of run 30, are those of its commit. The LEF of 3.0 equals that of
+3.1.
 
 11.2 Changes in release 2.0
 ---------------------------
@@ -581,3 +587,40 @@ and the register map. The one change beside a port is in u_out, whose
 output register and skid buffer now take res_ready as data through enable
 multiplexers, where 2.0 had clock gates inferred by synthesis. The testbench measured 96 cycles a block on the workload at
 800 ps (runs 29 and 30).
+
+11.4 Changes in release 3.1
+---------------------------
+
+Release 3.1 mends two faults of the APB slave under an APB reset alone
+(interface specification, section 5.2). The synchronizer that brings the
+core's busy bit into the pclk domain took the APB reset, so the first STATUS
+read after such a reset returned bit 0 as 0 with jobs in the lane, and a
+controller could then write the rate table under running jobs. PREADY took
+the APB reset on the third pclk edge after presetn fell, so an access held
+selected into the reset could end on that edge. In 3.1 STATUS follows the
+core through the reset, and PREADY is reset one edge earlier. Nothing else
+at the ports changes. The changes that the chip sees are listed in the
+following table.
+
+=================== ============================== ==============================
+Item                Release 3.0                    Release 3.1
+=================== ============================== ==============================
+STATUS after an APB Bit 0 reads 0 on the first     Bits 0 and 1 follow the core
+reset               access after the reset         from the first access
+Access held into an Can end on the third pclk edge Ends on the first two edges
+APB reset           after presetn falls            after presetn falls, or after
+                                                   the reset has ended
+Setup slack, SS     +25.6 ps                       +20.6 ps
+Hold slack, FF      +8.5 ps                        +8.8 ps
+Power, workload at  66.3 mW                        65.7 mW
+TT
+Static IR drop      1.33% (VSS)                    1.02% (VDD)
+Stream and hold     8.9 ps                         12.3 ps
+registers from the
+mean clock (SS)
+=================== ============================== ==============================
+
+The die, the macro row, the pins and the LEF abstract are those of 3.0.
+The layout was built again from the RTL, so the clock tree, the port timing
+and the Liberty models differ, and a top built for 3.0 needs the Liberty
+models of 3.1 (section 9.2).

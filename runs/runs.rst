@@ -79,6 +79,10 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
               clean clone                                                               6,434; PASS, 11 own checks
 31   52cf9d4  Release          +25.6      0         +8.5      0        0     19,677     Clean checkout: PASS, 11 own
                                                                                         checks; release bars 30 passed
+32   b16cea1  make signoff,    +20.6      0         +8.8      1        0     19,761     APB slave mended; FAIL on the
+              clean clone                                                               rebuilt views alone, 11 own checks
+33   2b52865  make signoff,    +20.6      0         +8.8      1        0     19,761     Views renewed: PASS, 11 own
+              clean clone                                                               checks; release 3.1
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -109,3 +113,6 @@ record), and runs 27 and 28 give the flow's own figures. Runs 29 and 30
 give sign-off's figures, as run 10; run 30 built its commit from a clean
 checkout. Run 31 rebuilt the layout of run 30 from a clean checkout of the
 release commit, with a byte-identical final DEF, and gives its figures.
+Runs 32 and 33 give sign-off's figures, as run 10, of one layout: run 33
+rebuilt the final DEF of run 32 byte for byte. Their overflow is that of
+the first global route, one edge over by one track with free tracks left.

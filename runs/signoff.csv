@@ -1,19 +1,19 @@
 name,figure,value
 thebe_ird,bench_block_interval_cycles,96
 thebe_ird,bench_cycles,26062
-thebe_ird,cell_area_um2,19677.4
+thebe_ird,cell_area_um2,19761.1
 thebe_ird,core_area_um2,42996.9
 thebe_ird,die_area_um2,44915.9
 thebe_ird,excepted_endpoints,3381
 thebe_ird,exceptions,13
-thebe_ird,hold_slack_ns,0.008496
+thebe_ird,hold_slack_ns,0.008837
 thebe_ird,max_delays_ns,0.8
 thebe_ird,period_ns,0.8
-thebe_ird,power_mw,66.2756
-thebe_ird,setup_slack_ns,0.025586
-thebe_ird,synth_cells,102442
+thebe_ird,power_mw,65.6852
+thebe_ird,setup_slack_ns,0.020644
+thebe_ird,synth_cells,102760
 thebe_ird,timed_endpoints,113556
-thebe_ird,wire_length_um,798645
+thebe_ird,wire_length_um,811989
 thebe_ird_eco1,bench_block_interval_cycles,96
 thebe_ird_eco1,bench_cycles,25511
 thebe_ird_eco1,cell_area_um2,22467.1
