@@ -19,9 +19,10 @@ clocking in the Thebe-IRD lane specification.
 
 These notes go with the hand-off views of release 3.1 (section 9). Layout
 figures are those of run 33, in which ``make signoff`` built the layout and
-its views from a clean checkout of commit 2b52865. Release 3.1 has the
-outline, pins and LEF abstract of release 3.0. Releases 1.0 to 2.0 have
-other outlines and pin positions, and section 11 gives what changes from
+its views from a clean checkout of commit 2b52865. Release 3.1 is commit
+5a121bb (tag v3.1), which passed the release bars on the same layout (run 34).
+It has the outline, pins and LEF abstract of release 3.0. Releases 1.0 to 2.0
+have other outlines and pin positions, and section 11 gives what changes from
 each earlier release.
 
 2 Outline and pins

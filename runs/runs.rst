@@ -83,6 +83,8 @@ Run  Commit   Stage reached    WNS (ps)   TNS (ps)  Hold (ps) Overflow DRC   Are
               clean clone                                                               rebuilt views alone, 11 own checks
 33   2b52865  make signoff,    +20.6      0         +8.8      1        0     19,761     Views renewed: PASS, 11 own
               clean clone                                                               checks; release 3.1
+34   5a121bb  Release          +20.6      0         +8.8      1        0     19,761     Release bars 30 passed; CI 8
+                                                                                        passed; tag v3.1
 ==== ======== ================ ========== ========= ========= ======== ===== ========== ==================================
 
 Runs 01 and 02 ran on the working tree of the commit named, run 04 on the
@@ -116,3 +118,4 @@ release commit, with a byte-identical final DEF, and gives its figures.
 Runs 32 and 33 give sign-off's figures, as run 10, of one layout: run 33
 rebuilt the final DEF of run 32 byte for byte. Their overflow is that of
 the first global route, one edge over by one track with free tracks left.
+Run 34 gives run 33's figures again, as sign-off's release run.
